@@ -55,19 +55,23 @@ module kerava_stbc import kerava_pkg::*; (
 
   logic rst;
   logic arst;
+  logic rst_gate;
+  logic arst_gate;
 
   reset_sync u_reset_sync_core (
     .clk       (clk),
     .reset_n   (rst_n),
-    .test_mode (test_mode),
-    .reset     (rst)
+    .test_mode  (test_mode),
+    .reset      (rst),
+    .gate_reset (rst_gate)
   );
 
   reset_sync u_reset_sync_fabric (
     .clk       (aclk),
     .reset_n   (aresetn),
-    .test_mode (test_mode),
-    .reset     (arst)
+    .test_mode  (test_mode),
+    .reset      (arst),
+    .gate_reset (arst_gate)
   );
 
   // ----------------------------------------------------------------
@@ -123,16 +127,24 @@ module kerava_stbc import kerava_pkg::*; (
   // first cycle after reset is clocked. No port reaches it: a tone taken
   // at the pins sets the FFT input's head_valid, which opens the tree for
   // the edge at which the units first load that tone.
+  //
+  // The register block's flag passes the same register. Its clear toggles
+  // are aclk registers at the far end of the fabric tree, and in pass-3's
+  // sign-off the path from them to the root gate's enable was 155.8 ps
+  // short at SS, the worst of the block. The clk side of the clear
+  // handshake holds its flag until it is clocked, so it starts one cycle
+  // later and loses nothing.
   always_ff @(posedge clk) begin
-    busy_units_q <= rst || busy_units;
+    busy_units_q <= rst || busy_units || busy_axil_regs;
   end
 
   // The FFT input has a gate of its own on the clock, so fft_valid wakes
   // only that unit in the same cycle; the rest of the tree follows a
-  // cycle later. The register block wakes the tree directly.
+  // cycle later. The gates take reset from their own copy of the reset
+  // synchronizer's last stage.
   clock_gate u_root_gate_clk (
     .clk         (clk),
-    .enable      (rst || busy_axil_regs || busy_units_q),
+    .enable      (rst_gate || busy_units_q),
     .test_enable (scan_en),
     .gated_clk   (clk_root)
   );
@@ -140,7 +152,7 @@ module kerava_stbc import kerava_pkg::*; (
   // abusy holds the AXI valids and every pending response.
   clock_gate u_root_gate_aclk (
     .clk         (aclk),
-    .enable      (arst || abusy_axil_regs),
+    .enable      (arst_gate || abusy_axil_regs),
     .test_enable (scan_en),
     .gated_clk   (aclk_root)
   );
@@ -162,7 +174,7 @@ module kerava_stbc import kerava_pkg::*; (
 
   clock_gate u_gate_fft_input (
     .clk         (clk),
-    .enable      (rst || fft_valid || busy_fft_input),
+    .enable      (rst_gate || fft_valid || busy_fft_input),
     .test_enable (scan_en),
     .gated_clk   (clk_fft_input)
   );
@@ -171,63 +183,63 @@ module kerava_stbc import kerava_pkg::*; (
   // or an abort reaches their input registers.
   clock_gate u_gate_symbol_store (
     .clk         (clk_root),
-    .enable      (rst || tone_valid || pkt_abort || busy_symbol_store),
+    .enable      (rst_gate || tone_valid || pkt_abort || busy_symbol_store),
     .test_enable (scan_en),
     .gated_clk   (clk_symbol_store)
   );
 
   clock_gate u_gate_channel_estimator (
     .clk         (clk_root),
-    .enable      (rst || tone_valid || busy_channel_estimator),
+    .enable      (rst_gate || tone_valid || busy_channel_estimator),
     .test_enable (scan_en),
     .gated_clk   (clk_channel_estimator)
   );
 
   clock_gate u_gate_gain_reciprocal (
     .clk         (clk_root),
-    .enable      (rst || busy_gain_reciprocal),
+    .enable      (rst_gate || busy_gain_reciprocal),
     .test_enable (scan_en),
     .gated_clk   (clk_gain_reciprocal)
   );
 
   clock_gate u_gate_channel_store (
     .clk         (clk_root),
-    .enable      (rst || busy_channel_store),
+    .enable      (rst_gate || busy_channel_store),
     .test_enable (scan_en),
     .gated_clk   (clk_channel_store)
   );
 
   clock_gate u_gate_pilot_tracker (
     .clk         (clk_root),
-    .enable      (rst || tone_valid || busy_pilot_tracker),
+    .enable      (rst_gate || tone_valid || busy_pilot_tracker),
     .test_enable (scan_en),
     .gated_clk   (clk_pilot_tracker)
   );
 
   clock_gate u_gate_combine_sequencer (
     .clk         (clk_root),
-    .enable      (rst || busy_combine_sequencer),
+    .enable      (rst_gate || busy_combine_sequencer),
     .test_enable (scan_en),
     .gated_clk   (clk_combine_sequencer)
   );
 
   clock_gate u_gate_output_stage (
     .clk         (clk_root),
-    .enable      (rst || busy_output_stage),
+    .enable      (rst_gate || busy_output_stage),
     .test_enable (scan_en),
     .gated_clk   (clk_output_stage)
   );
 
   clock_gate u_gate_axil_regs (
     .clk         (clk_root),
-    .enable      (rst || busy_axil_regs),
+    .enable      (rst_gate || busy_axil_regs),
     .test_enable (scan_en),
     .gated_clk   (clk_axil_regs)
   );
 
   clock_gate u_gate_axil_regs_fabric (
     .clk         (aclk_root),
-    .enable      (arst || abusy_axil_regs),
+    .enable      (arst_gate || abusy_axil_regs),
     .test_enable (scan_en),
     .gated_clk   (aclk_axil_regs)
   );
@@ -545,7 +557,7 @@ module kerava_stbc import kerava_pkg::*; (
 
     clock_gate u_gate_lane (
       .clk         (clk_root),
-      .enable      (rst || busy_lane[i]),
+      .enable      (rst_gate || busy_lane[i]),
       .test_enable (scan_en),
       .gated_clk   (clk_lane)
     );

@@ -6,7 +6,8 @@ module reset_sync (
   input  logic clk,
   input  logic reset_n,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic gate_reset
 );
 
   // No scan flop of the kit has an asynchronous reset, so the port is
@@ -14,11 +15,21 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
+  // A second last stage drives only the clock gates' enables. The reset
+  // net reaches every register and was buffered as one tree, with the
+  // gates at its far end: pass-3's sign-off had reset to unit gate
+  // enables 93 ps short at SS. A plain copy would be merged with stage2
+  // in synthesis, so the copy also takes stage2: it releases with stage2
+  // and asserts one edge after it, well inside the reset's minimum length.
+  logic stage2_gate;
+
   always_ff @(posedge clk) begin
-    stage1 <= reset_n;
-    stage2 <= stage1;
+    stage1      <= reset_n;
+    stage2      <= stage1;
+    stage2_gate <= stage1 || stage2;
   end
 
-  assign reset = test_mode ? !reset_n : !stage2;
+  assign reset      = test_mode ? !reset_n : !stage2;
+  assign gate_reset = test_mode ? !reset_n : !stage2_gate;
 
 endmodule
