@@ -189,6 +189,9 @@ proc size_clock_gates {block strong weak} {
 
 # Each SRAM's clock pin gets a buffer of its own on the chosen leaf, so
 # that a macro pin's load is never on a gate or a leaf buffer directly.
+# The buffer stands midway between the leaf's driver and the macro pin:
+# placed at the pin, the wire ahead of it had the worst clock slew of
+# pass-3's own figures (211 ps at TT at sram_clock_buffer_0/A).
 proc hang_sram_clock {block inst leaf buffer index} {
     set db   [ord::get_db]
     set pin  [$inst findITerm clk]
@@ -199,7 +202,37 @@ proc hang_sram_clock {block inst leaf buffer index} {
     [$cell findITerm Y] connect $net
     $pin connect $net
     lassign [$pin getAvgXY] found x y
-    $cell setLocation $x $y
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found dx dy
+            set mx [expr {($x + $dx) / 2}]
+            set my [expr {($y + $dy) / 2}]
+        }
+    }
+    # On a row and not on a macro, or else at the pin
+    if {[info exists mx]} {
+        set free 0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {$mx >= [$box xMin] && $mx <= [$box xMax] && $my >= [$box yMin] && $my <= [$box yMax]} {
+                set free 1
+                break
+            }
+        }
+        foreach macro [$block getInsts] {
+            if {[[$macro getMaster] isBlock]} {
+                set box [$macro getBBox]
+                if {$mx >= [$box xMin] && $mx <= [$box xMax] && $my >= [$box yMin] && $my <= [$box yMax]} {
+                    set free 0
+                }
+            }
+        }
+        if {$free} {
+            set x $mx
+            set y $my
+        }
+    }
+    $cell setLocation [expr {int($x)}] [expr {int($y)}]
     $cell setPlacementStatus PLACED
 }
 
@@ -603,4 +636,100 @@ proc balance_clock_leaves {block clock tolerance cell skip} {
         }
     }
     puts [format "Leaf balancing: %s mean %.1f ps, %d leaves delayed, %d advanced" $clock $target $delayed $advanced]
+}
+
+# ------------------------------------------------------------------
+# Refinement on global-route parasitics
+# ------------------------------------------------------------------
+# The tree is balanced at the clock tree stage on placement estimates.
+# Routed, pass-3's units sat from 23 ps ahead of the mean of clk (output
+# stage) to 118 ps behind it (channel store), the core reset synchronizer
+# 70 ps behind it, aclk's registers 114 ps behind it and the fabric reset
+# synchronizer 328 ps ahead of aclk's mean (sign-off of pass-3 at SS). The
+# same moves as at the tree stage are made again on the wires of the first
+# global route: gates and pure leaves of clk to its mean, aclk's branch
+# below its root gate to the mean of clk, and aclk's registers ahead of
+# that gate to the mean of the branch.
+proc refine_clock_trees {block tolerance cell skip} {
+    report_clock_spread $::reports/grt_spread_before.txt
+    balance_clock_gates $block clk $tolerance $cell $skip
+    balance_clock_leaves $block clk $tolerance $cell $::env(ROOT_REGISTERS)
+    align_fabric_clock $block $tolerance $cell
+    report_clock_spread $::reports/grt_spread_refined.txt
+}
+
+proc align_fabric_clock {block tolerance cell} {
+    set target [lindex [clock_mean_late clk] 0]
+    set root [$block findInst u_root_gate_aclk/u_icg]
+    set below [registers_below $root]
+    set offset [expr {[mean_arrival $below] - $target}]
+    puts [format "Fabric alignment: aclk branch %.1f ps from the mean of clk" $offset]
+    if {$offset < -$tolerance} {
+        delay_clock_input $block $root [expr {-$offset}] $cell
+    } elseif {$offset > $tolerance} {
+        set moved [advance_clock_input $block $root $offset]
+        puts [format "Clock advanced at u_root_gate_aclk/u_icg: %.1f ps earlier (asked %.1f ps)" $moved $offset]
+    }
+    # Registers of aclk ahead of the root gate
+    set branch [mean_arrival $below]
+    set names {}
+    foreach iterm $below {
+        dict set names [string map {\\ {}} [$iterm getName]] 1
+    }
+    dict for {pin corners} [lindex [::clock_arrival::measure aclk] 1] {
+        set name [sta::get_full_name $pin]
+        if {[dict exists $names $name]} {
+            continue
+        }
+        set inst [$block findInst [file dirname $name]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+        }
+        if {$inst eq "NULL"} {
+            error "align_fabric_clock: no instance for $name"
+        }
+        set early [expr {$branch - [mean_arrival [list [$inst findITerm CLK]]]}]
+        if {$early > $tolerance} {
+            delay_clock_input $block $inst $early $cell
+        }
+    }
+}
+
+# ------------------------------------------------------------------
+# The builder's delay chains
+# ------------------------------------------------------------------
+# The builder balances latency with chains of its largest buffer. In
+# pass-3's sign-off power, 277 such cells (BUFx12f) drew 1.03 of the
+# 4.71 mW of the cells at full load and 0.39 of the 1.08 mW idle, where
+# the 448 BUFx2 delay cells of the flow's own balancing drew 0.08 mW at
+# full load. Chain cells that drive at most MAX_LOADS input pins take the
+# delay cell, at about the same delay per stage; the gate and leaf
+# balancing that follows corrects the rest.
+proc slim_delay_buffers {block cell {max_loads 2}} {
+    set master [[ord::get_db] findMaster $cell]
+    set swapped 0
+    set kept 0
+    foreach inst [$block getInsts] {
+        if {![string match *delaybuf_* [$inst getName]]} {
+            continue
+        }
+        set name [[$inst getMaster] getName]
+        if {![string match BUF* $name] || $name eq $cell} {
+            continue
+        }
+        set loads 0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > $max_loads} {
+            incr kept
+            continue
+        }
+        $inst swapMaster $master
+        incr swapped
+    }
+    puts "Delay chains: $swapped of the builder's delay cells swapped to $cell, $kept kept"
+    return $swapped
 }

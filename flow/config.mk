@@ -86,14 +86,19 @@ export CLOCK_TRUNK_RULE     ?= 0
 export ALIGN_FABRIC_CLOCK   ?= 1
 # Extra options of the tree stage's setup repair
 export REPAIR_TIMING_ARGS   ?=
-# Leaf nets with a register clock slew over this at SS are split
-export CLOCK_LEAF_SLEW_PS   ?= 80
+# Leaf nets with a register clock slew over this at SS are split. At 80
+# ps, 37 clock pins of pass-3's routed tree were over the 60 ps bar at TT
+# (worst 100.8 ps).
+export CLOCK_LEAF_SLEW_PS   ?= 60
 # Each gate's registers within this of the mean of clk after the tree
 export CLOCK_BALANCE_TOLERANCE_PS ?= 15
 # Delay cells of the tree's own kind, so that a balanced branch stays
 # balanced at FF. Chains of HB4xp67 balanced at SS left the FFT input's
 # registers 125 ps behind the mean at FF (pass-3 trial).
 export CLOCK_DELAY_CELL     ?= BUFx2_ASAP7_75t_L
+# The builder's delay chains on the delay cell (flow/clock.tcl,
+# slim_delay_buffers)
+export SLIM_DELAY_BUFFERS   ?= 1
 export SETUP_MARGIN_PS      ?= 10
 export HOLD_MARGIN_PS       ?= 10
 # Below the 28% limit, so routing repair has room
@@ -115,8 +120,14 @@ export ECO_REPAIR_DESIGN    ?= 1
 # The misses of pass-1 are gate enables that need the RTL change, and
 # setup repair would only spend buffers and routing on them.
 export ECO_REPAIR_SETUP     ?= 0
-# Repairs made on global-route parasitics (design, setup, hold)
-export GRT_REPAIR           ?= design
+# Repairs made on global-route parasitics (design, setup, hold). Pass-3
+# left setup and hold to the ECO, whose detailed route stopped (DRT-1231),
+# and its sign-off had 88 setup and 21 hold endpoints over at SS, few
+# enough to repair here.
+export GRT_REPAIR           ?= design setup hold
+# Gates, leaves and aclk's branch balanced again on the first global
+# route's parasitics
+export CLOCK_REFINE         ?= 1
 
 # ------------------------------------------------------------------
 # Layout views for the GDS

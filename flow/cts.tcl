@@ -67,6 +67,10 @@ foreach entry $root_clocks {
 set gates [size_clock_gates $block ICGx4_ASAP7_75t_$primary_vt ICGx2_ASAP7_75t_$primary_vt]
 puts "Clock gates sized: $gates"
 
+if {$::env(SLIM_DELAY_BUFFERS)} {
+    slim_delay_buffers $block $::env(CLOCK_DELAY_CELL)
+}
+
 # ------------------------------------------------------------------
 # Gate balancing
 # ------------------------------------------------------------------

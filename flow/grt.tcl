@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
+source $flow_dir/clock.tcl
 source $flow_dir/repair.tcl
 load_stage 5_cts.odb
 
@@ -28,13 +29,31 @@ estimate_parasitics -global_routing
 report_stage_timing $reports/grt_before_repair.txt "Global route, before repair"
 
 # ------------------------------------------------------------------
+# Clock tree refinement on the first route's wires
+# ------------------------------------------------------------------
+# The gates, pure leaves and aclk's branch go back to the mean of clk
+# with the first route's parasitics (flow/clock.tcl, refine_clock_trees).
+# The nets that change are routed again incrementally before repair.
+if {$::env(CLOCK_REFINE)} {
+    global_route -start_incremental
+    refine_clock_trees $block $::env(CLOCK_BALANCE_TOLERANCE_PS) $::env(CLOCK_DELAY_CELL) \
+        {u_root_gate_clk/u_icg u_root_gate_aclk/u_icg}
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_stage_timing $reports/grt_refined.txt "Global route, clock trees refined"
+}
+
+# ------------------------------------------------------------------
 # Repair on global-route parasitics
 # ------------------------------------------------------------------
 # GRT_REPAIR names the repairs made here. Those left out are made by the
 # ECO on the extracted parasitics of the routed database.
 set repairs $::env(GRT_REPAIR)
+# Slew repair with the case on scan_en and test_mode lifted: repair_design
+# leaves constant nets alone, and pass-3's sign-off had the scan enables of
+# 74 gates on one net at 884 ps of slew at SS.
 if {"design" in $repairs} {
-    repair_design
+    repair_test_nets
 }
 if {"setup" in $repairs} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose

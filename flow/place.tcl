@@ -23,8 +23,13 @@ if {$::env(PLACE_DENSITY) ne ""} {
 puts [format "Placement density %.3f" $density]
 # Timing-driven placement cloned the channel estimator's unit gate in
 # pass-2, which split its branch and gave the clone a name that the
-# parasitics' writer could not match. Gates keep their place in the tree.
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+# parasitics' writer could not match. The root, unit and lane gates keep
+# their place in the tree. The fine gates stay free: with all gates
+# untouchable, the placer's repair stopped on a net that it had to buffer
+# ahead of a fine gate's enable (RSZ-3006 at u_channel_estimator/_46014_,
+# pass-4's RTL).
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" {u_root_gate_*/u_icg u_gate_*/u_icg g_lane*u_gate_lane/u_icg}]
+puts "Gates kept in place during placement: [llength $clock_gates]"
 set_dont_touch $clock_gates
 global_placement -timing_driven -routability_driven -density $density
 unset_dont_touch $clock_gates
