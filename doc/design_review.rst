@@ -183,8 +183,8 @@ the plan.
 ==============================
 
 The layout runs found the cases below, which changed the clocking, the
-synthesis or the floorplan. No RTL change came from a failing path in
-these runs.
+synthesis or the floorplan. Two RTL changes came from failing paths of
+pass-3's sign-off (DR-25 and DR-26); each names its path.
 
 .. list-table:: Findings of the layout runs
    :header-rows: 1
@@ -242,3 +242,47 @@ these runs.
      - None in pass-3. The group size stays at four, since the gated-flop
        share holds with unit gates alone; a larger group was not tried
      - Open
+   * - DR-25
+     - The register block's busy flag reached the root gate of `clk`
+       straight from the `aclk` clear toggles, at the far end of the fabric
+       tree, into a gate that switches about 450 ps ahead of the mean:
+       155.8 ps short at SS, the worst path of pass-3's sign-off
+     - Serious
+     - The flag passes the ungated wake-up register with the units' flags,
+       so a clear starts one `clk` cycle later (spec 6.1 and 7)
+     - Bench on the RTL (all 16 tests) and run pass-4's sign-off
+       (runs/pass-4.rst)
+   * - DR-26
+     - The synchronized reset reached every flop through one buffered net,
+       with the unit gates' enables at its far end: 93 ps short at SS
+       (pass-3's sign-off)
+     - Serious
+     - A second last stage of the reset synchronizer drives the gate
+       enables alone; it releases with the reset and asserts one edge
+       later (spec 6.2)
+     - Bench on the RTL, four-state reset check and run pass-4's sign-off
+   * - DR-27
+     - The builder's latency padding used its largest buffer: 277 BUFx12f
+       drew 1.03 of 4.71 mW at full load and 0.39 of 1.08 mW idle
+       (pass-3's sign-off power by instance)
+     - Serious
+     - Chain cells with at most two loads are swapped to BUFx2 before the
+       balancing (spec 7)
+     - Run pass-4, tree stage and power windows
+   * - DR-28
+     - Balanced on placement estimates, the routed tree drifted: units from
+       23 ps ahead of the mean to 118 ps behind it, `aclk` 114 ps behind
+       `clk`, the fabric reset synchronizer 328 ps ahead of `aclk`
+       (pass-3's sign-off at SS)
+     - Serious
+     - The balancing is made again on the first global route's parasitics
+       (spec 7)
+     - Run pass-4, global route and sign-off
+   * - DR-29
+     - Slew repair after global route skipped the scan enable nets, held
+       constant by case analysis: 74 gate enables on one net at 884 ps of
+       slew at SS (pass-3's sign-off)
+     - Moderate
+     - The repair runs with the case on `scan_en` and `test_mode` lifted,
+       as at placement
+     - Run pass-4's sign-off

@@ -774,16 +774,23 @@ cycle of clear.
 Each domain has an active-low asynchronous reset at its port, `rst_n` for
 `clk` and `aresetn` for `aclk`. Each passes a two-stage `reset_sync`. Every
 flop of the domain is reset synchronously from the synchronized reset,
-because no scan flop of the kit has an asynchronous reset. The synchronized
-reset is ORed into every clock gate enable, so the gated flops see the reset
-edge. The handshake outputs are ANDed with the inverted synchronized reset
-after their flops.
+because no scan flop of the kit has an asynchronous reset. A second last
+stage of the synchronizer drives only the clock gate enables, into each of
+which it is ORed, so the gated flops see the reset edge. It takes the first
+stage OR the second, so it releases with the synchronized reset and asserts
+one edge after it; as a plain copy it would be merged with the second stage
+in synthesis. It exists for timing: the synchronized reset reaches every
+flop, and in pass-3 its buffered net reached the unit gates' enables 93 ps
+late at SS. The handshake outputs are ANDed with the inverted synchronized
+reset after their flops.
 
 The synchronized reset rises at the second clock edge after the port falls,
-the clock gates open for the third edge, and every flop of the domain is
-reset at that edge. The minimum reset length is therefore three edges of the
-domain's clock; the specification requires eight `clk` cycles for `rst_n` and
-four `aclk` cycles for `aresetn`, which covers that with margin. Their
+the gates' copy at the third, the clock gates open for the fourth edge, and
+every flop of the domain is reset at that edge. The minimum reset length is
+therefore four edges of the domain's clock; the specification requires
+eight `clk` cycles for `rst_n` and four `aclk` cycles for `aresetn`, and the
+reset is held two edges past the port's release, so each gated flop sees at
+least three reset edges. Their
 effect at the ports is given in the interface specification, section 5.
 
 6.3 Modes
@@ -812,9 +819,13 @@ on cells and nets and 10% on the macros, whose Liberty is typical only.
 Each clock has a root gate that stops its whole tree while the domain is
 idle. The FFT input's unit gate is driven by `clk` itself, beside the root
 gate, so that `fft_valid` wakes that unit in the cycle it arrives. The root
-gate of `clk` opens on the reset, the register block's busy flag, and an
-ungated register that holds the other units' busy flags, the FFT input's
-included, from the cycle before. The rest of the tree therefore starts one
+gate of `clk` opens on the gates' reset and an ungated register that holds
+the busy flags of the register block and of the other units, the FFT
+input's included, from the cycle before. The register block's flag reached
+the root gate directly until pass-3, whose sign-off had that path from the
+`aclk` clear toggles 155.8 ps short at SS; through the register, a clear
+starts one `clk` cycle later, and the clk side of the handshake holds its
+flag until it is clocked. The rest of the tree therefore starts one
 cycle after the FFT input becomes busy and runs one cycle past the last
 busy flag. That register is set during reset, so the first cycle after
 reset is clocked. No port reaches it. A tone taken at the pins is held in
@@ -845,12 +856,23 @@ branches. The builder's latency balancing pads the shallow branches with
 the gates sized first, and the flow then brings the registers of each gate
 and of each leaf to the mean arrival of `clk` within 15 ps at SS, later by
 delay cells and earlier by tapping the padding higher up. Leaves whose
-clock slew exceeds 80 ps at SS are split into groups of eight registers,
+clock slew exceeds 60 ps at SS are split into groups of eight registers,
 before the balancing and again after it.
+The builder pads with chains of its largest buffer (BUFx12f); chain cells
+that drive at most two pins are swapped to the delay cell (BUFx2) before
+the balancing, since in pass-3 277 such cells drew 1.03 of the 4.71 mW of
+the cells at full load and 0.39 of the 1.08 mW idle. After the first
+global route, the gates, the pure leaves and the branch of `aclk` are
+balanced again in the same way with the route's parasitics, because
+pass-3's routed units lay from 23 ps ahead of the mean to 118 ps behind it
+although they were balanced at the tree stage. The fabric reset
+synchronizer, ahead of the root gate of `aclk`, is then padded to the mean
+of that clock's branch (328 ps early in pass-3).
 The tree of `aclk` is moved to the same mean by delay cells ahead of its
 root gate, because the register block's paths between the two clocks are
 timed. Each SRAM hangs on a branch of its own unit that switches at least
-80 ps ahead of the mean and is padded to the mean. Every input, the clock
+80 ps ahead of the mean and is padded to the mean, through a buffer
+midway between that branch and the macro pin. Every input, the clock
 ports too, is driven by BUFx2 in the constraints, as the specification's
 limits require, so the tree's first buffer must sit close to each clock
 pin.
