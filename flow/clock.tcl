@@ -702,34 +702,105 @@ proc align_fabric_clock {block tolerance cell} {
 # pass-3's sign-off power, 277 such cells (BUFx12f) drew 1.03 of the
 # 4.71 mW of the cells at full load and 0.39 of the 1.08 mW idle, where
 # the 448 BUFx2 delay cells of the flow's own balancing drew 0.08 mW at
-# full load. Chain cells that drive at most MAX_LOADS input pins take the
-# delay cell, at about the same delay per stage; the gate and leaf
-# balancing that follows corrects the rest.
-proc slim_delay_buffers {block cell {max_loads 2}} {
+# full load. Each chain of them takes the delay cell instead, but for its
+# last cell, which keeps its drive for the chain's loads, and then loses
+# cells from its head until its end switches no later than before, to
+# within half a stage. Trials at the tree stage on pass-3's placement:
+# with every cell swapped and none removed, the gate balancing's mean of
+# clk rose from 633 to 774 ps at SS; as here, 261 cells were swapped and
+# 13 removed, and after the balancing the mean was 698.6 ps against
+# 632.1 ps unswapped, with the same spread (251.9 against 246.0 ps).
+proc is_chain_cell {inst cell} {
+    if {![string match *delaybuf_* [$inst getName]]} {
+        return 0
+    }
+    set name [[$inst getMaster] getName]
+    expr {([string match BUF* $name] || $name eq $cell) && [llength [chain_loads $inst]] <= 2}
+}
+
+proc chain_loads {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Removes a buffer, its loads taking its input net
+proc bypass_buffer {inst} {
+    set in  [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    foreach iterm [chain_loads $inst] {
+        $iterm disconnect
+        $iterm connect $in
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
+
+proc pin_arrival {inst pin} {
+    get_property [get_pins [$inst getName]/$pin] arrival_max_rise
+}
+
+proc slim_delay_buffers {block cell} {
     set master [[ord::get_db] findMaster $cell]
-    set swapped 0
-    set kept 0
+    # Chains: runs of chain cells, each driving only the next; a chain
+    # starts where the cell ahead is no chain cell
+    set chains {}
     foreach inst [$block getInsts] {
-        if {![string match *delaybuf_* [$inst getName]]} {
+        if {![is_chain_cell $inst $cell]} {
             continue
         }
-        set name [[$inst getMaster] getName]
-        if {![string match BUF* $name] || $name eq $cell} {
-            continue
-        }
-        set loads 0
-        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                incr loads
+        set driver ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             }
         }
-        if {$loads > $max_loads} {
-            incr kept
+        if {$driver ne "" && [is_chain_cell $driver $cell] && [llength [chain_loads $driver]] == 1} {
             continue
         }
-        $inst swapMaster $master
-        incr swapped
+        set chain [list $inst]
+        set last $inst
+        while {1} {
+            set loads [chain_loads $last]
+            if {[llength $loads] != 1} {
+                break
+            }
+            set next [[lindex $loads 0] getInst]
+            if {![is_chain_cell $next $cell] || [[lindex $loads 0] getMTerm] ne [[$next findITerm A] getMTerm]} {
+                break
+            }
+            lappend chain $next
+            set last $next
+        }
+        lappend chains $chain
     }
-    puts "Delay chains: $swapped of the builder's delay cells swapped to $cell, $kept kept"
+    set swapped 0
+    set removed 0
+    foreach chain $chains {
+        set last  [lindex $chain end]
+        set first [lindex $chain 0]
+        set before [pin_arrival $last Y]
+        set head   [pin_arrival $first A]
+        # The last cell keeps its drive for the chain's real loads
+        foreach inst [lrange $chain 0 end-1] {
+            if {[[$inst getMaster] getName] ne $cell} {
+                $inst swapMaster $master
+                incr swapped
+            }
+        }
+        set after [pin_arrival $last Y]
+        set step [expr {($after - $head) / [llength $chain]}]
+        while {[llength $chain] > 1 && $after - $before > $step / 2.0} {
+            set chain [lassign $chain first]
+            bypass_buffer $first
+            incr removed
+            set after [pin_arrival $last Y]
+        }
+    }
+    puts "Delay chains: [llength $chains] chains, $swapped cells swapped to $cell, $removed removed"
     return $swapped
 }

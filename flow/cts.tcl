@@ -67,9 +67,6 @@ foreach entry $root_clocks {
 set gates [size_clock_gates $block ICGx4_ASAP7_75t_$primary_vt ICGx2_ASAP7_75t_$primary_vt]
 puts "Clock gates sized: $gates"
 
-if {$::env(SLIM_DELAY_BUFFERS)} {
-    slim_delay_buffers $block $::env(CLOCK_DELAY_CELL)
-}
 
 # ------------------------------------------------------------------
 # Gate balancing
@@ -83,6 +80,11 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_spread $reports/cts_spread_tree.txt
+if {$::env(SLIM_DELAY_BUFFERS)} {
+    slim_delay_buffers $block $::env(CLOCK_DELAY_CELL)
+    estimate_parasitics -placement
+    report_clock_spread $reports/cts_spread_slim.txt
+}
 split_slow_leaves $block $::env(CLOCK_LEAF_SLEW_PS) 8 [lindex $clock_buffers 1] clock_leaf_split
 estimate_parasitics -placement
 balance_clock_gates $block clk $::env(CLOCK_BALANCE_TOLERANCE_PS) $::env(CLOCK_DELAY_CELL) \
