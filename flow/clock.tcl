@@ -299,10 +299,18 @@ proc delay_clock_input {block inst shift cell} {
     regsub -all {[^A-Za-z0-9_]} $name _ tag
     set reached 0.0
     set step 0.0
+    # Names already taken by an earlier stage's cells are skipped: dbInst
+    # and dbNet creation return NULL on a name in use
+    set serial 0
     for {set index 0} {$shift - $reached > $step / 2.0 && $index < 40} {incr index} {
         set net [$input getNet]
-        set cell_inst [odb::dbInst_create $block $master clock_delay_${tag}_$index]
-        set new_net [odb::dbNet_create $block clock_delay_net_${tag}_$index]
+        while {[$block findInst clock_delay_${tag}_$serial] ne "NULL"
+               || [$block findNet clock_delay_net_${tag}_$serial] ne "NULL"} {
+            incr serial
+        }
+        set cell_inst [odb::dbInst_create $block $master clock_delay_${tag}_$serial]
+        set new_net [odb::dbNet_create $block clock_delay_net_${tag}_$serial]
+        incr serial
         $new_net setSigType CLOCK
         $input disconnect
         [$cell_inst findITerm A] connect $net
@@ -365,6 +373,9 @@ proc report_clock_spread {file {window 44.5}} {
 
 # Output arrival of a net's driver at the slow corner (ps)
 proc driver_arrival {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             return [get_property [get_pins [$iterm getName]] arrival_max_rise]
@@ -391,6 +402,9 @@ proc advance_clock_input {block inst shift} {
             break
         }
         set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
         set arrival [driver_arrival $net]
         if {$arrival eq "" || $start - $arrival > $shift + 10.0} {
             break
@@ -650,11 +664,27 @@ proc balance_clock_leaves {block clock tolerance cell skip} {
 # global route: gates and pure leaves of clk to its mean, aclk's branch
 # below its root gate to the mean of clk, and aclk's registers ahead of
 # that gate to the mean of the branch.
+#
+# A step that stops leaves the tree as the steps before it left it; its
+# error and stack are printed and the refinement report says so, since a
+# refinement that was not made is no pass.
 proc refine_clock_trees {block tolerance cell skip} {
     report_clock_spread $::reports/grt_spread_before.txt
-    balance_clock_gates $block clk $tolerance $cell $skip
-    balance_clock_leaves $block clk $tolerance $cell $::env(ROOT_REGISTERS)
-    align_fabric_clock $block $tolerance $cell
+    set steps [list \
+        [list balance_clock_gates $block clk $tolerance $cell $skip] \
+        [list balance_clock_leaves $block clk $tolerance $cell $::env(ROOT_REGISTERS)] \
+        [list align_fabric_clock $block $tolerance $cell]]
+    set report [open $::reports/grt_refine.txt w]
+    foreach step $steps {
+        if {[catch {uplevel #0 $step} message options]} {
+            puts "Clock refinement stopped in [lindex $step 0]: $message"
+            puts [dict get $options -errorinfo]
+            puts $report "STOPPED [lindex $step 0]: $message"
+        } else {
+            puts $report "done    [lindex $step 0]"
+        }
+    }
+    close $report
     report_clock_spread $::reports/grt_spread_refined.txt
 }
 
