@@ -257,9 +257,11 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
        with the unit gates' enables at its far end: 93 ps short at SS
        (pass-3's sign-off)
      - Serious
-     - A second last stage of the reset synchronizer drives the gate
-       enables alone; it releases with the reset and asserts one edge
-       later (spec 6.2)
+     - A second last stage of the reset synchronizer, ANDed with the
+       inverted `test_mode` so that synthesis keeps it apart, drives the
+       gate enables alone (spec 6.2). A first form that also took the
+       second stage asserted one edge later and failed the gating bench's
+       reset_gates_open check, so it was dropped
      - Bench on the RTL, four-state reset check and run pass-4's sign-off
    * - DR-27
      - The builder's latency padding used its largest buffer: 277 BUFx12f

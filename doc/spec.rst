@@ -777,20 +777,19 @@ flop of the domain is reset synchronously from the synchronized reset,
 because no scan flop of the kit has an asynchronous reset. A second last
 stage of the synchronizer drives only the clock gate enables, into each of
 which it is ORed, so the gated flops see the reset edge. It takes the first
-stage OR the second, so it releases with the synchronized reset and asserts
-one edge after it; as a plain copy it would be merged with the second stage
-in synthesis. It exists for timing: the synchronized reset reaches every
-flop, and in pass-3 its buffered net reached the unit gates' enables 93 ps
-late at SS. The handshake outputs are ANDed with the inverted synchronized
-reset after their flops.
+stage ANDed with the inverted `test_mode`, which both outputs bypass, so
+wherever it is used it equals the synchronized reset; as a plain copy it
+would be merged with the second stage in synthesis. It exists for timing:
+the synchronized reset reaches every flop, and in pass-3 its buffered net
+reached the unit gates' enables 93 ps late at SS. Unlike the two stages it
+is a scan flop, since its input passes a gate. The handshake outputs are
+ANDed with the inverted synchronized reset after their flops.
 
 The synchronized reset rises at the second clock edge after the port falls,
-the gates' copy at the third, the clock gates open for the fourth edge, and
-every flop of the domain is reset at that edge. The minimum reset length is
-therefore four edges of the domain's clock; the specification requires
-eight `clk` cycles for `rst_n` and four `aclk` cycles for `aresetn`, and the
-reset is held two edges past the port's release, so each gated flop sees at
-least three reset edges. Their
+the clock gates open for the third edge, and every flop of the domain is
+reset at that edge. The minimum reset length is therefore three edges of the
+domain's clock; the specification requires eight `clk` cycles for `rst_n` and
+four `aclk` cycles for `aresetn`, which covers that with margin. Their
 effect at the ports is given in the interface specification, section 5.
 
 6.3 Modes
@@ -915,7 +914,8 @@ figures (scripts/own_figures.sh) and the tree stage (cts_spread.txt).
 Scan is full scan in eight chains, each of one clock: one chain for `aclk`
 and seven for `clk`. In `shift`, `scan_en` opens every clock gate through its
 test enable and `test_mode` selects the reset ports over the synchronizers.
-The SRAMs and the reset synchronizer flops are not in the chains.
+The SRAMs and the two stages of each reset synchronizer are not in the
+chains; the gates' copy of the last stage is.
 
 8. Budgets
 ==========

@@ -19,14 +19,14 @@ module reset_sync (
   // net reaches every register and was buffered as one tree, with the
   // gates at its far end: pass-3's sign-off had reset to unit gate
   // enables 93 ps short at SS. A plain copy would be merged with stage2
-  // in synthesis, so the copy also takes stage2: it releases with stage2
-  // and asserts one edge after it, well inside the reset's minimum length.
+  // in synthesis, so the copy also takes test_mode, which both outputs
+  // bypass: wherever it is used it equals stage2.
   logic stage2_gate;
 
   always_ff @(posedge clk) begin
     stage1      <= reset_n;
     stage2      <= stage1;
-    stage2_gate <= stage1 || stage2;
+    stage2_gate <= stage1 && !test_mode;
   end
 
   assign reset      = test_mode ? !reset_n : !stage2;
