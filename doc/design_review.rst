@@ -268,9 +268,10 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
        drew 1.03 of 4.71 mW at full load and 0.39 of 1.08 mW idle
        (pass-3's sign-off power by instance)
      - Serious
-     - Chain cells with at most two loads are swapped to BUFx2 before the
-       balancing (spec 7)
-     - Run pass-4, tree stage and power windows
+     - Open. A swap of the chains to BUFx2 before the balancing was tried
+       on pass-4's placement and is off, since it made the tree slower and
+       its gate clocks slow (spec 7)
+     - Trial p4s (runs/pass-4.rst)
    * - DR-28
      - Balanced on placement estimates, the routed tree drifted: units from
        23 ps ahead of the mean to 118 ps behind it, `aclk` 114 ps behind

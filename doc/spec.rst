@@ -857,13 +857,13 @@ and of each leaf to the mean arrival of `clk` within 15 ps at SS, later by
 delay cells and earlier by tapping the padding higher up. Leaves whose
 clock slew exceeds 60 ps at SS are split into groups of eight registers,
 before the balancing and again after it.
-The builder pads with chains of its largest buffer (BUFx12f); the cells of
-each chain but its last are swapped to the delay cell (BUFx2) before the
-balancing, since in pass-3 277 such cells drew 1.03 of the 4.71 mW of the
-cells at full load and 0.39 of the 1.08 mW idle. A BUFx2 stage is slower,
-and the swap raises the mean insertion delay of `clk` at the tree stage
-by about 66 ps at SS (698.6 against 632.1 ps in a trial on pass-3's
-placement), with the same spread. After the first
+The builder pads with chains of its largest buffer (BUFx12f), which in
+pass-3 drew 1.03 of the 4.71 mW of the cells at full load and 0.39 of the
+1.08 mW idle (277 cells). A swap of the chains to the delay cell (BUFx2,
+flow/clock.tcl, slim_delay_buffers) was tried on pass-4's placement and is
+off: the BUFx2 stages are slower and weaker, the mean of `clk` ended later,
+gate clocks saw up to 143 ps of slew and the FFT input's gate enable
+missed by 188 ps at the tree stage (runs/pass-4.rst). After the first
 global route, the gates, the pure leaves and the branch of `aclk` are
 balanced again in the same way with the route's parasitics, because
 pass-3's routed units lay from 23 ps ahead of the mean to 118 ps behind it

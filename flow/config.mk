@@ -97,8 +97,12 @@ export CLOCK_BALANCE_TOLERANCE_PS ?= 15
 # registers 125 ps behind the mean at FF (pass-3 trial).
 export CLOCK_DELAY_CELL     ?= BUFx2_ASAP7_75t_L
 # The builder's delay chains on the delay cell (flow/clock.tcl,
-# slim_delay_buffers)
-export SLIM_DELAY_BUFFERS   ?= 1
+# slim_delay_buffers). Off: on pass-4's placement the swapped chains left
+# the mean of clk 30 ps later after repair (653.6 ps at SS), BUFx2 stages
+# with three loads put 103 to 143 ps of slew on gate clocks, and the FFT
+# input's gate enable missed by 188.2 ps at the tree stage (trial p4s,
+# runs/pass-4.rst)
+export SLIM_DELAY_BUFFERS   ?= 0
 export SETUP_MARGIN_PS      ?= 10
 export HOLD_MARGIN_PS       ?= 10
 # Below the 28% limit, so routing repair has room
