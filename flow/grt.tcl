@@ -33,16 +33,12 @@ report_stage_timing $reports/grt_before_repair.txt "Global route, before repair"
 # ------------------------------------------------------------------
 # The gates, pure leaves and aclk's branch go back to the mean of clk
 # with the first route's parasitics (flow/clock.tcl, refine_clock_trees).
-# The design is then routed again before repair. Routed incrementally
-# instead (global_route -start_incremental and -end_incremental around
-# the refinement), the next repair stopped with "[ERROR EST-0104]
-# inconsistent parasitics state" (pass-4's first try).
+# The nets that change are routed again incrementally before repair.
 if {$::env(CLOCK_REFINE)} {
+    global_route -start_incremental
     refine_clock_trees $block $::env(CLOCK_BALANCE_TOLERANCE_PS) $::env(CLOCK_DELAY_CELL) \
         {u_root_gate_clk/u_icg u_root_gate_aclk/u_icg}
-    detailed_placement -max_displacement {2000 400}
-    global_route -congestion_iterations 50 -resistance_aware \
-        -congestion_report_file $reports/grt_congestion_refined.rpt -verbose
+    global_route -end_incremental
     estimate_parasitics -global_routing
     report_stage_timing $reports/grt_refined.txt "Global route, clock trees refined"
 }
@@ -53,11 +49,8 @@ if {$::env(CLOCK_REFINE)} {
 # GRT_REPAIR names the repairs made here. Those left out are made by the
 # ECO on the extracted parasitics of the routed database.
 set repairs $::env(GRT_REPAIR)
-# Slew repair with the case on scan_en and test_mode lifted: repair_design
-# leaves constant nets alone, and pass-3's sign-off had the scan enables of
-# 74 gates on one net at 884 ps of slew at SS.
 if {"design" in $repairs} {
-    repair_test_nets
+    repair_design
 }
 if {"setup" in $repairs} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
@@ -68,6 +61,23 @@ if {"hold" in $repairs} {
 }
 if {"setup" in $repairs} {
     recover_flavour $::env(SLVT_TARGET_PCT) {estimate_parasitics -global_routing}
+}
+# Slew repair with the case on scan_en and test_mode lifted: repair_design
+# leaves constant nets alone, and pass-3's sign-off had the scan enables of
+# 74 gates on one net at 884 ps of slew at SS. On global-route parasitics
+# it stopped with "[ERROR EST-0104] inconsistent parasitics state" before
+# any other repair (pass-4's first two tries), so it comes last, and a
+# stop is reported and leaves the case as the constraints set it.
+if {"design" in $repairs} {
+    set report [open $reports/grt_test_nets.txt w]
+    if {[catch {repair_test_nets} message]} {
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+        puts "Slew repair of the test nets stopped: $message"
+        puts $report "STOPPED repair_test_nets: $message"
+    } else {
+        puts $report "done    repair_test_nets"
+    }
+    close $report
 }
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
