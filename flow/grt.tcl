@@ -33,12 +33,14 @@ report_stage_timing $reports/grt_before_repair.txt "Global route, before repair"
 # ------------------------------------------------------------------
 # The gates, pure leaves and aclk's branch go back to the mean of clk
 # with the first route's parasitics (flow/clock.tcl, refine_clock_trees).
-# The nets that change are routed again incrementally before repair.
+# The new delay cells are legalized and the design is routed again in
+# full before repair, the sequence that repair is known to run after.
 if {$::env(CLOCK_REFINE)} {
-    global_route -start_incremental
     refine_clock_trees $block $::env(CLOCK_BALANCE_TOLERANCE_PS) $::env(CLOCK_DELAY_CELL) \
         {u_root_gate_clk/u_icg u_root_gate_aclk/u_icg}
-    global_route -end_incremental
+    detailed_placement -max_displacement {2000 400}
+    global_route -congestion_iterations 50 -resistance_aware \
+        -congestion_report_file $reports/grt_congestion_refined.rpt -verbose
     estimate_parasitics -global_routing
     report_stage_timing $reports/grt_refined.txt "Global route, clock trees refined"
 }
