@@ -16,6 +16,20 @@ read_constraints $::env(FLOW_SDC)
 read_routed_parasitics $results/7_route.spef
 report_stage_timing $reports/eco_before.txt "ECO, before repair"
 
+# Worst setup at SS, worst hold over the corners, and worst slew at a
+# register clock pin, to judge the ECO's result against the routed one
+proc eco_figures {} {
+    set slew 0.0
+    dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
+        set value [get_property $pin slew_max]
+        if {$value > $slew} {
+            set slew $value
+        }
+    }
+    list [sta::worst_slack -max -corner slow] [sta::worst_slack -min] $slew
+}
+set routed_figures [eco_figures]
+
 proc failing {} {
     expr {$::env(ECO_REPAIR_SETUP) && [sta::worst_slack -max -corner slow] < 0
           || $::env(ECO_REPAIR_HOLD) && [sta::worst_slack -min] < 0
@@ -141,6 +155,15 @@ foreach inst [$block getInsts] {
 # pass-2's hold ECO stopped with DRT-1231 on such an untouched pin. The
 # nets of every cell within a few sites of a moved one are rerouted too.
 set neighbours [neighbour_nets $block [dict keys $touched_insts] 1.0]
+# Clock nets keep their routes. In the clean run r1 of pass-3's flow the
+# ECO rerouted the clock leaves beside its hold buffers too, and the
+# extracted tree then had 575 ps of slew at the symbol store's stream
+# registers (78 clock pins over 60 ps at TT, pulse width 162 ps short).
+dict for {name net} $neighbours {
+    if {[$net getSigType] eq "CLOCK"} {
+        dict unset neighbours $name
+    }
+}
 set touched [dict merge $neighbours $touched]
 dict for {name net} $touched {
     set wire [$net getWire]
@@ -177,3 +200,18 @@ close $report
 
 save_stage 8_eco.odb
 routed_timing 8_eco $reports/eco.txt "ECO, extracted"
+
+# The ECO's database stands only if it is no worse than the routed one:
+# hold no worse, setup no more than 10 ps worse, clock pin slew no more
+# than 10 ps worse (units of the reports, ps)
+lassign $routed_figures setup0 hold0 slew0
+lassign [eco_figures] setup1 hold1 slew1
+set verdict [format "setup %.1f to %.1f, hold %.1f to %.1f, clock pin slew %.1f to %.1f" \
+    $setup0 $setup1 $hold0 $hold1 $slew0 $slew1]
+puts "ECO figures: $verdict"
+if {$hold1 < $hold0 || $setup1 < $setup0 - 10.0 || $slew1 > $slew0 + 10.0} {
+    keep_routed "the ECO's result is worse ($verdict)"
+}
+set report [open $reports/eco_route.txt a]
+puts $report "ECO figures: $verdict"
+close $report
