@@ -205,10 +205,16 @@ power-windows: $(FINAL_DB)
 # Sign-off: every result to GDS, the sign-off run and the own scripts
 # ------------------------------------------------------------------
 SIGNOFF_JOBS ?= 8
+# Extra options of the sign-off run, such as --record or --release
+SIGNOFF_ARGS ?=
 
+# The own scripts run whatever the sign-off's verdict; the target fails if
+# either fails. (Until commit 5849656 a failing sign-off run stopped the
+# recipe before them, as in the clean run r1.)
 signoff: $(FINAL_GDS) views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full 2>&1 | tee build/signoff_full.log
 	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full 2>&1 \
+	    | tee build/signoff_full.log || status=1; \
 	for target in own-figures scan-shift xcheck power-windows views-check; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
