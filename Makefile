@@ -101,7 +101,8 @@ $(CTS_DB): $(DPLACE_DB) flow/cts.tcl flow/clock.tcl flow/repair.tcl $(FLOW_SDC) 
 	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_cts.log > /dev/null
 	cat $(FLOW_REPORTS)/cts.txt
 
-$(GRT_DB): $(CTS_DB) flow/grt.tcl flow/clock.tcl flow/repair.tcl $(FLOW_SDC) $(KIT_SCRIPTS) $(SETTINGS)/grt.vars
+$(GRT_DB): $(CTS_DB) flow/grt_refine.tcl flow/grt.tcl flow/clock.tcl flow/repair.tcl $(FLOW_SDC) $(KIT_SCRIPTS) $(SETTINGS)/grt.vars
+	$(STAGE_ENV) $(OPENROAD) flow/grt_refine.tcl 2>&1 | tee $(FLOW_LOGS)/6_grt_refine.log > /dev/null
 	$(STAGE_ENV) $(OPENROAD) flow/grt.tcl 2>&1 | tee $(FLOW_LOGS)/6_grt.log > /dev/null
 	cat $(FLOW_REPORTS)/grt.txt
 

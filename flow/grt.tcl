@@ -4,17 +4,17 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
-source $flow_dir/clock.tcl
 source $flow_dir/repair.tcl
-load_stage 5_cts.odb
+# The tree stage's database after the refinement on a first global route
+# (flow/grt_refine.tcl). That refinement runs in a session of its own:
+# every repair after it in the same session stopped with "[ERROR EST-0104]
+# inconsistent parasitics state", with the refined nets routed again
+# incrementally or in full (pass-4's first three tries).
+load_stage 5_cts_refined.odb
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
-
-estimate_parasitics -placement
-repair_test_nets
-detailed_placement -max_displacement {2000 400}
 
 # ------------------------------------------------------------------
 # Route
@@ -27,23 +27,6 @@ global_route -congestion_iterations 50 -resistance_aware \
     -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing $reports/grt_before_repair.txt "Global route, before repair"
-
-# ------------------------------------------------------------------
-# Clock tree refinement on the first route's wires
-# ------------------------------------------------------------------
-# The gates, pure leaves and aclk's branch go back to the mean of clk
-# with the first route's parasitics (flow/clock.tcl, refine_clock_trees).
-# The new delay cells are legalized and the design is routed again in
-# full before repair, the sequence that repair is known to run after.
-if {$::env(CLOCK_REFINE)} {
-    refine_clock_trees $block $::env(CLOCK_BALANCE_TOLERANCE_PS) $::env(CLOCK_DELAY_CELL) \
-        {u_root_gate_clk/u_icg u_root_gate_aclk/u_icg}
-    detailed_placement -max_displacement {2000 400}
-    global_route -congestion_iterations 50 -resistance_aware \
-        -congestion_report_file $reports/grt_congestion_refined.rpt -verbose
-    estimate_parasitics -global_routing
-    report_stage_timing $reports/grt_refined.txt "Global route, clock trees refined"
-}
 
 # ------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -64,23 +47,11 @@ if {"hold" in $repairs} {
 if {"setup" in $repairs} {
     recover_flavour $::env(SLVT_TARGET_PCT) {estimate_parasitics -global_routing}
 }
-# Slew repair with the case on scan_en and test_mode lifted: repair_design
-# leaves constant nets alone, and pass-3's sign-off had the scan enables of
-# 74 gates on one net at 884 ps of slew at SS. On global-route parasitics
-# it stopped with "[ERROR EST-0104] inconsistent parasitics state" before
-# any other repair (pass-4's first two tries), so it comes last, and a
-# stop is reported and leaves the case as the constraints set it.
-if {"design" in $repairs} {
-    set report [open $reports/grt_test_nets.txt w]
-    if {[catch {repair_test_nets} message]} {
-        set_case_analysis 0 [get_ports {scan_en test_mode}]
-        puts "Slew repair of the test nets stopped: $message"
-        puts $report "STOPPED repair_test_nets: $message"
-    } else {
-        puts $report "done    repair_test_nets"
-    }
-    close $report
-}
+# The scan and test enables are repaired with the case lifted at the
+# start of flow/grt_refine.tcl, on placement estimates. On global-route
+# parasitics that repair stopped with "[ERROR EST-0104] inconsistent
+# parasitics state" (pass-4's first try), so pass-3's miss on those nets
+# (74 gate enables at 884 ps of slew at SS) stays open.
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
