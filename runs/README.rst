@@ -279,3 +279,57 @@ macros.
      - 1 router marker; deck 0
      - 14,226
      - pass-3.rst
+   * - r1
+     - `make signoff` from a clean checkout of pass-3's flow (441a794): detailed route, extracted
+     - -157.6
+     - -3,671
+     - -19.8 SS, -26.8 FF
+     - 0
+     - 1 router marker
+     - 14,233
+     - pass-4.rst
+   * - r1
+     - Its sign-off, after an ECO that rerouted clock leaves (SIGNOFF FAIL, 22 passed)
+     - -135.9 SS
+     - -2,951 SS
+     - -138.4 SS, -155.5 TT, -171.1 FF; shift -163.5 SS
+     - 
+     - 2 router markers; deck 0
+     - 14,268
+     - pass-4.rst
+   * - pass-4 cts4a to cts4c, p4s
+     - Tree stage, the builder's delay chains swapped to BUFx2 (off)
+     - -188.2 (p4s)
+     - -2,349 (p4s)
+     - +5.1 SS, +2.3 FF (p4s)
+     - 
+     - 
+     - 14,136 (p4s)
+     - pass-4.rst
+   * - pass-4
+     - Detailed placement, gate enables from registers
+     - -122.4
+     - -132
+     - -8.1
+     - 
+     - 
+     - 13,024
+     - pass-4.rst
+   * - pass-4
+     - Tree stage after repair
+     - -95.1
+     - -334
+     - +12.8 SS, +2.6 FF
+     - 
+     - 
+     - 14,032
+     - pass-4.rst
+   * - pass-4 tries 1 to 3
+     - Global route with the refinement in one session, stopped at the first repair (EST-0104)
+     - -81.6 (try 2, before repair)
+     - -2,116
+     - -66.8 SS, -42.0 FF
+     - 0
+     - 
+     - 14,046
+     - pass-4.rst

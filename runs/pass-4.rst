@@ -235,3 +235,90 @@ leaves beside its new cells. Since commit 5849656 clock nets keep their
 routes in the ECO, and the ECO's database stands only if its hold is no
 worse, its setup no more than 10 ps worse and its worst clock pin slew no
 more than 10 ps worse than the routed database's.
+
+5. Pass-4 stages
+================
+
+Run in a clean worktree with eight threads, `make signoff`. The stages up
+to detailed placement ran at commit a93ea50, the tree stage at 149ddf1 and
+global route from 5dea77f; the files that each stage reads are the same at
+the last of these commits. The run was stopped and resumed at the tree
+stage (the delay chain swap turned off) and three times at global route
+(EST-0104, section 5.3).
+
+5.1 Synthesis to detailed placement
+-----------------------------------
+
+96,283 cells after synthesis (pass-3 96,287), 13,133 um2 after the scan
+swap, 53.5% utilization with taps. Global placement: WNS -224.4 ps with
+ideal clocks; detailed placement: WNS -122.4 ps, TNS -132.2 ps (pass-3
+-57.4 and -435 ps). The worst path after detailed placement runs from the
+core reset synchronizer through the reset tree and the FFT input to
+`fft_ready`, with 436 ps of wire buffers on the way (the FFT input's
+ready logic lies far from its pin); the tree stage's repair closed it.
+
+5.2 Tree stage
+--------------
+
+.. list-table:: Tree stage, pass-4 against pass-3 (SS unless stated)
+   :header-rows: 1
+
+   * - Figure
+     - pass-4
+     - pass-3
+   * - Setup WNS / TNS after repair (ps)
+     - -95.1 / -334.1
+     - -169.1 / -1,349
+   * - Hold WNS SS / FF after repair (ps)
+     - +12.8 / +2.6
+     - +11.6 / +5.0
+   * - Hold buffers inserted
+     - 6,806
+     - 8,146
+   * - Cells after repair
+     - 103,423
+     - 104,807
+   * - `clk` mean / spread after repair (ps)
+     - 613.4 / 229.9
+     - 581.5 / 245.4
+   * - `clk` registers beyond 44.5 ps of the mean, SS / FF
+     - 674 / 346
+     - 1,365 / 302
+
+The worst setup paths after the tree stage's repair are `fft_valid` to the
+FFT input's gate and its two clones (-95.1, -91.6, -90.7 ps), the channel
+estimator's `stream_valid` to its unit gate (-47.7 ps) and the core reset
+synchronizer to a fine gate of the output stage (-5.7 ps). The two worst
+paths of pass-3 (the `aclk` clear toggles to the root gate, the reset to
+the unit gates) are gone.
+
+5.3 Global route
+----------------
+
+The refinement on the first route (section 3.3) worked, but every repair
+after it in the same session stopped with EST-0104:
+
+.. list-table:: Global-route tries of pass-4
+   :header-rows: 1
+
+   * - Try
+     - After the refinement
+     - First repair
+   * - 1
+     - Incremental route of the changed nets
+     - `repair_test_nets` (repair_design with the case lifted): EST-0104
+   * - 2
+     - Detailed placement and a full route: setup WNS -81.6 ps, TNS
+       -2,116 ps, hold -66.8 ps SS and -42.0 ps FF before repair
+     - `repair_test_nets`: EST-0104
+   * - 3
+     - As try 2
+     - Plain `repair_design`: EST-0104
+
+Plain `repair_design` after a full route is what pass-3 and r1 ran without
+fault; the difference is the refinement in the same session, which
+destroys and creates clock buffers and nets while the estimator holds
+global-route parasitics. Since commit 5dea77f the refinement runs in a
+session of its own (flow/grt_refine.tcl) that saves the refined tree
+database, and flow/grt.tcl reads it in a new session and routes and
+repairs as before.
