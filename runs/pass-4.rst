@@ -322,3 +322,13 @@ global-route parasitics. Since commit 5dea77f the refinement runs in a
 session of its own (flow/grt_refine.tcl) that saves the refined tree
 database, and flow/grt.tcl reads it in a new session and routes and
 repairs as before.
+
+r1's sign-off also failed its record check, since its setup figure moved
+by more than 2% of the period from the one pass-3 recorded in
+runs/signoff.csv (-135.9 against -155.8 ps). A run that is to stand as the
+record adds `--record` (`make signoff SIGNOFF_ARGS=--record`) and commits
+the file. r1's recipe stopped after the failing sign-off run, before the
+own scripts; `make signoff` now runs them whatever the verdict. Run on
+r1's final database afterwards, the own figures gave SLVT 24.8%, gated
+flops 99.94%, and `clk` insertion from 503.3 to 849.7 ps at SS (skew
+346.4 ps) with 579.5 ps of clock slew, the ECO's rerouted leaves.
