@@ -332,3 +332,29 @@ own scripts; `make signoff` now runs them whatever the verdict. Run on
 r1's final database afterwards, the own figures gave SLVT 24.8%, gated
 flops 99.94%, and `clk` insertion from 503.3 to 849.7 ps at SS (skew
 346.4 ps) with 579.5 ps of clock slew, the ECO's rerouted leaves.
+
+5.4 Global route in two sessions
+--------------------------------
+
+With the refinement in its own session (commit 5dea77f), pass-4's global
+route went on to repair. Setup and hold at SS (FF for hold) on global-route
+parasitics:
+
+.. list-table:: Global route of pass-4, refinement in its own session
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS (ps)
+     - Hold SS / FF (ps)
+   * - First route, before the refinement (grt_refine.tcl)
+     - -28.4 / -300
+     - -30.7 / -21.9
+   * - Route of the refined tree, before repair (grt.tcl)
+     - -81.5 / -2,351
+     - -55.9 / -36.0
+
+The refinement cost setup: its worst paths now run from the fabric reset
+synchronizer, padded 312 ps later onto `aclk`'s mean, to the register
+block's clear pulse registers in the `clk` domain (-81.5 ps), which the
+early synchronizer had met. Repair then found 139 setup and 1,024 hold
+endpoints.
