@@ -358,3 +358,20 @@ synchronizer, padded 312 ps later onto `aclk`'s mean, to the register
 block's clear pulse registers in the `clk` domain (-81.5 ps), which the
 early synchronizer had met. Repair then found 139 setup and 1,024 hold
 endpoints.
+
+Setup repair on the route of the refined tree ended at WNS -24.3 ps, the
+worst at `fft_valid` to the FFT input's gate, with 3 endpoints over in
+its last count (pass-3's global route after repair: -149.8 ps):
+
+.. code-block:: text
+
+   final |  4 | 102 | 2 | 0 | 2 | +0.0% | -24.290 | -29373.7 | -24.3 | 3 | u_gate_fft_input/u_icg/ENA
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 1024 endpoints with hold violations.
+
+Hold repair then worked through the 1,024 hold endpoints at about seven
+iterations a minute (WNS -10.6 ps, TNS -772 ps after 100 iterations). The
+session ended before the stage's last route and report; the stage's
+figures after repair, detailed routing and the sign-off of pass-4 are for
+the next session, whose `make signoff` in the same worktree resumes from
+the global route.
