@@ -373,5 +373,5 @@ Hold repair then worked through the 1,024 hold endpoints at about seven
 iterations a minute (WNS -10.6 ps, TNS -772 ps after 100 iterations). The
 session ended before the stage's last route and report; the stage's
 figures after repair, detailed routing and the sign-off of pass-4 are for
-the next session, whose `make signoff` in the same worktree resumes from
-the global route.
+the next session, whose `make signoff` restarts at the global route
+stage if the build folder survives.

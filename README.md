@@ -35,9 +35,10 @@ The block is **not signed off**, and release 1.0 has not been made.
   with 6,806 hold buffers (pass-3 8,146). The clock refinement on a first
   global route cut the spread of `clk` from 216.9 to 150.3 ps at SS and
   moved `aclk` onto the mean of `clk`, but every repair after it in the
-  same session stopped with EST-0104; the refinement now runs in a session
-  of its own, and pass-4's layout had not reached sign-off when this
-  session ended.
+  same session stopped with EST-0104. With the refinement in a session of
+  its own, setup repair on global-route parasitics ended at -24.3 ps
+  (pass-3: -149.8 ps); pass-4's layout had not reached detailed routing
+  or sign-off when this session ended.
 
 Every miss of the last sign-off stands in `signoff/pending` with its
 figure and cause. The metal picture of the routed layout is
@@ -106,7 +107,7 @@ Pass-4's figures are of the stages it reached.
 | SRAM power at TT, full, idle and partial load | reported, estimate | 27.26, 25.03 and 26.07 mW on the typical-only Liberty | pass-3 power windows |
 | Scan shift, eight chains | every chain shifts | all eight pass on the final netlist (2,922 cycles) | pass-3 |
 | Four-state reset | no control output unknown after reset | pass | make xcheck |
-| CI time | aim of 20 minutes | 34 minutes 2 s on a clean clone of 9f182a1, beside two flow runs on the same machine (previous landing 28 minutes 38 s) | CI |
+| CI time | aim of 20 minutes | 34 minutes 2 s on a clean clone of 9f182a1 and 41 minutes 54 s on 1dac6d1, each beside flow runs on the same machine (previous landing 28 minutes 38 s) | CI |
 | Hand-off views | build and read back | VIEWS PASS on pass-3's final database (LEF, Liberty SS/TT/FF, netlist with 9,869 listed scan flops, GDS) | pass-3 |
 
 The design is one flat macro, so timing across a hierarchy of hardened
