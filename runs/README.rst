@@ -333,3 +333,12 @@ macros.
      - 
      - 14,046
      - pass-4.rst
+   * - pass-4
+     - Global route with the refinement in its own session, setup repair (hold repair not finished when the session ended)
+     - -24.3 (after setup repair)
+     - 
+     - -55.9 SS, -36.0 FF (before repair)
+     - 0
+     - 
+     - 
+     - pass-4.rst
