@@ -865,11 +865,11 @@ off: the BUFx2 stages are slower and weaker, the mean of `clk` ended later,
 gate clocks saw up to 143 ps of slew and the FFT input's gate enable
 missed by 188 ps at the tree stage (runs/pass-4.rst). After the first
 global route, the gates, the pure leaves and the branch of `aclk` are
-balanced again in the same way with the route's parasitics, in a session
-of their own (flow/grt_refine.tcl), since repair after the refinement in
-the same session stopped with EST-0104, because
+balanced again in the same way with the route's parasitics, because
 pass-3's routed units lay from 23 ps ahead of the mean to 118 ps behind it
-although they were balanced at the tree stage. The fabric reset
+although they were balanced at the tree stage. The refinement runs in a
+session of its own (flow/grt_refine.tcl), since repair after it in the
+same session stopped with EST-0104. The fabric reset
 synchronizer, ahead of the root gate of `aclk`, is then padded to the mean
 of that clock's branch (328 ps early in pass-3).
 The tree of `aclk` is moved to the same mean by delay cells ahead of its
