@@ -250,8 +250,9 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
      - Serious
      - The flag passes the ungated wake-up register with the units' flags,
        so a clear starts one `clk` cycle later (spec 6.1 and 7)
-     - Bench on the RTL (all 16 tests) and run pass-4's sign-off
-       (runs/pass-4.rst)
+     - Bench on the RTL (all 16 tests); pass-4's tree stage, where the path
+       is gone (runs/pass-4.rst, section 5.2); pass-4's sign-off not yet
+       run
    * - DR-26
      - The synchronized reset reached every flop through one buffered net,
        with the unit gates' enables at its far end: 93 ps short at SS
@@ -262,7 +263,8 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
        gate enables alone (spec 6.2). A first form that also took the
        second stage asserted one edge later and failed the gating bench's
        reset_gates_open check, so it was dropped
-     - Bench on the RTL, four-state reset check and run pass-4's sign-off
+     - Bench and gating bench on the RTL, four-state reset check; pass-4's
+       tree stage, where the path is gone; pass-4's sign-off not yet run
    * - DR-27
      - The builder's latency padding used its largest buffer: 277 BUFx12f
        drew 1.03 of 4.71 mW at full load and 0.39 of 1.08 mW idle
@@ -278,14 +280,16 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
        `clk`, the fabric reset synchronizer 328 ps ahead of `aclk`
        (pass-3's sign-off at SS)
      - Serious
-     - The balancing is made again on the first global route's parasitics
-       (spec 7)
-     - Run pass-4, global route and sign-off
+     - The balancing is made again on the first global route's parasitics,
+       in a session of its own (spec 7)
+     - Run pass-4, global route (runs/pass-4.rst, sections 3.3 and 5.4);
+       sign-off not yet run
    * - DR-29
      - Slew repair after global route skipped the scan enable nets, held
        constant by case analysis: 74 gate enables on one net at 884 ps of
        slew at SS (pass-3's sign-off)
      - Moderate
-     - The repair runs with the case on `scan_en` and `test_mode` lifted,
-       as at placement
-     - Run pass-4's sign-off
+     - Open. The repair with the case lifted stopped with EST-0104 on
+       global-route parasitics (pass-4), so it runs on placement estimates
+       only, as before
+     - Run pass-4, global route (runs/pass-4.rst, section 5.3)
