@@ -289,7 +289,8 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
        constant by case analysis: 74 gate enables on one net at 884 ps of
        slew at SS (pass-3's sign-off)
      - Moderate
-     - Open. The repair with the case lifted stopped with EST-0104 on
-       global-route parasitics (pass-4), so it runs on placement estimates
-       only, as before
+     - Open. The repair with the case lifted on global-route parasitics
+       stopped with EST-0104 in the session of the refinement (pass-4
+       tries 1 and 2) and was taken out; it runs on placement estimates
+       only, as before, and was not tried in a session of its own
      - Run pass-4, global route (runs/pass-4.rst, section 5.3)
