@@ -370,8 +370,10 @@ its last count (pass-3's global route after repair: -149.8 ps):
    [INFO RSZ-0046] Found 1024 endpoints with hold violations.
 
 Hold repair then worked through the 1,024 hold endpoints at about seven
-iterations a minute (WNS -10.6 ps, TNS -772 ps after 100 iterations). The
-session ended before the stage's last route and report; the stage's
+iterations a minute: TNS -772 ps after 100 iterations and -28.8 ps after
+680 (40 minutes), with WNS held at -10.6 ps at the pilot tracker's
+`stream_data[59]` scan input for the last 590 iterations. The session
+ended before the stage's last route and report; the stage's
 figures after repair, detailed routing and the sign-off of pass-4 are for
 the next session, whose `make signoff` restarts at the global route
 stage if the build folder survives.
