@@ -159,7 +159,8 @@ stack and lists it in grt_refine.txt.
 ---------------------------------------------
 
 On pass-4's tree database the first global route took 13 min 11 s, and
-the refinement then ran all three steps (grt_refine.txt). Register
+the refinement then ran all three steps (grt_refine.txt; the spread
+reports are in runs/pass-4/grt_spread.txt). Register
 arrivals at SS and FF with the first route's parasitics (report_clock_spread,
 registers of each clock):
 
@@ -285,7 +286,8 @@ ready logic lies far from its pin); the tree stage's repair closed it.
      - 674 / 346
      - 1,365 / 302
 
-The worst setup paths after the tree stage's repair are `fft_valid` to the
+The worst setup paths after the tree stage's repair (the first in
+runs/pass-4/setup_cts_ss.txt) are `fft_valid` to the
 FFT input's gate and its two clones (-95.1, -91.6, -90.7 ps), the channel
 estimator's `stream_valid` to its unit gate (-47.7 ps) and the core reset
 synchronizer to a fine gate of the output stage (-5.7 ps). The two worst
