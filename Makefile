@@ -213,20 +213,20 @@ SIGNOFF_ARGS ?=
 # either fails. (Until commit 5849656 a failing sign-off run stopped the
 # recipe before them, as in the clean run r1.)
 # The own scripts read the final database and the views, not the sign-off's
-# reports, so they run beside the sign-off; each keeps its log in build/own/.
+# reports, so they run beside the sign-off; each keeps its log in build/own_logs/.
 signoff: $(FINAL_GDS) views
-	status=0; rm -rf build/own; mkdir -p build/own; \
+	status=0; rm -rf build/own_logs; mkdir -p build/own_logs; \
 	( for target in own-figures scan-shift xcheck power-windows views-check; do \
-	    $(MAKE) --no-print-directory $$target > build/own/$$target.log 2>&1 \
-	        || echo $$target >> build/own/failed; \
+	    $(MAKE) --no-print-directory $$target > build/own_logs/$$target.log 2>&1 \
+	        || echo $$target >> build/own_logs/failed; \
 	  done ) & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full 2>&1 \
 	    | tee build/signoff_full.log || status=1; \
 	wait $$own; \
 	for target in own-figures scan-shift xcheck power-windows views-check; do \
-	    echo "== $$target"; cat build/own/$$target.log; \
+	    echo "== $$target"; cat build/own_logs/$$target.log; \
 	done; \
-	if [ -s build/own/failed ]; then echo "own scripts failed: $$(tr '\n' ' ' < build/own/failed)"; status=1; fi; \
+	if [ -s build/own_logs/failed ]; then echo "own scripts failed: $$(tr '\n' ' ' < build/own_logs/failed)"; status=1; fi; \
 	tail -n 1 build/signoff_full.log; \
 	tail -n 1 build/signoff_full.log | grep -q 'SIGNOFF PASS' || status=1; \
 	exit $$status
