@@ -294,3 +294,21 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
        tries 1 and 2) and was taken out; it runs on placement estimates
        only, as before, and was not tried in a session of its own
      - Run pass-4, global route (runs/pass-4.rst, section 5.3)
+   * - DR-30
+     - The interface specification (section 4.3) fixes the outcome of a
+       PACKET_COUNT clear or a STATUS W1C that meets a first tone or an
+       error event in one `clk` cycle, but not the crossing delay of the
+       clear from its AXI write. The `clk` side of the clear handshake is
+       clocked after the root gate's wake-up register, so with an idle core
+       the clear acts one `clk` cycle later than with a busy one. A write and
+       a tone that meet at a fixed distance thus leave the count at 0 when
+       idle and at 1 when busy (directed runs beside mutants 15 and 27 of
+       the sign-off draw, tests/README.rst, section 8)
+     - Minor
+     - Open. The behaviour matches section 4.3 at the cycle where the clear
+       acts, and the bench accepts either outcome, since it treats the
+       crossing delay as internal. The specification should state the
+       delay, including the idle case; until then the two mutants, which
+       change only that delay, cannot be caught at the ports
+     - Directed side-by-side runs of the original RTL and the two mutants
+       (not in the repository); tests/README.rst, section 8
