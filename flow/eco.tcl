@@ -2,8 +2,8 @@
 # eco.tcl  Last timing repair on the routed database
 # ------------------------------------------------------------------
 # Reads the extracted parasitics of the routed stage, repairs setup and
-# hold, and reroutes only the nets whose pins changed or moved. Nothing
-# is touched when nothing fails.
+# hold, moves only new and changed cells, and routes every net again from
+# the updated guides. Nothing is touched when nothing fails.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
@@ -34,50 +34,6 @@ proc failing {} {
     expr {$::env(ECO_REPAIR_SETUP) && [sta::worst_slack -max -corner slow] < 0
           || $::env(ECO_REPAIR_HOLD) && [sta::worst_slack -min] < 0
           || $::env(ECO_REPAIR_DESIGN) && [sta::max_slew_violation_count] > 0}
-}
-
-# Signal nets of the cells whose boxes come within DISTANCE um of a box of
-# the given cells, found through a grid of 5 um buckets
-proc neighbour_nets {block insts distance} {
-    set dbu [$block getDbUnitsPerMicron]
-    set step [expr {5 * $dbu}]
-    set grid {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        dict lappend grid [list [expr {[$box xMin] / $step}] [expr {[$box yMin] / $step}]] $inst
-    }
-    set reach [expr {round($distance * $dbu)}]
-    set nets {}
-    foreach inst $insts {
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $reach}]
-        set y0 [expr {[$box yMin] - $reach}]
-        set x1 [expr {[$box xMax] + $reach}]
-        set y1 [expr {[$box yMax] + $reach}]
-        for {set gx [expr {$x0 / $step - 1}]} {$gx <= $x1 / $step} {incr gx} {
-            for {set gy [expr {$y0 / $step - 1}]} {$gy <= $y1 / $step} {incr gy} {
-                if {![dict exists $grid [list $gx $gy]]} {
-                    continue
-                }
-                foreach other [dict get $grid [list $gx $gy]] {
-                    set obox [$other getBBox]
-                    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
-                        continue
-                    }
-                    foreach iterm [$other getITerms] {
-                        set net [$iterm getNet]
-                        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-                            dict set nets [$net getName] $net
-                        }
-                    }
-                }
-            }
-        }
-    }
-    return $nets
 }
 
 # Location and master of every instance, to find what the repair touched
@@ -135,48 +91,35 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
-set touched {}
-set touched_insts {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
-        continue
-    }
-    dict set touched_insts $inst 1
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
     }
 }
-# A new cell can take the access points of its neighbours' pins, and
-# pass-2's hold ECO stopped with DRT-1231 on such an untouched pin. The
-# nets of every cell within a few sites of a moved one are rerouted too.
-set neighbours [neighbour_nets $block [dict keys $touched_insts] 1.0]
-# Clock nets keep their routes. In the clean run r1 of pass-3's flow the
-# ECO rerouted the clock leaves beside its hold buffers too, and the
-# extracted tree then had 575 ps of slew at the symbol store's stream
-# registers (78 clock pins over 60 ps at TT, pulse width 162 ps short).
-dict for {name net} $neighbours {
-    if {[$net getSigType] eq "CLOCK"} {
-        dict unset neighbours $name
-    }
-}
-set touched [dict merge $neighbours $touched]
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO: [dict size $touched] nets rerouted, [dict size $neighbours] of them beside new or moved cells"
 
 # The incremental router counts the routed wires against its capacity and
 # stopped pass-2's ECO with congestion (GRT-0116) over 375 nets. The
 # detailed router takes the few crowded cells.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+
+# Every signal and clock wire is routed again from the updated guides.
+# Rerouting only the touched nets and those beside new cells (12,652 nets
+# on r1's routed database, clock nets kept) left the detailed router
+# ripping up clock leaves among them: the symbol store's stream register
+# leaf grew from 10 to 40 fF, 570 ps of slew at its clock pins. The route
+# stage's full detailed route gave 10 fF there.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "ECO: $rerouted nets routed again"
 
 place_fill
 check_placement -verbose
@@ -210,6 +153,7 @@ set verdict [format "setup %.1f to %.1f, hold %.1f to %.1f, clock pin slew %.1f 
     $setup0 $setup1 $hold0 $hold1 $slew0 $slew1]
 puts "ECO figures: $verdict"
 if {$hold1 < $hold0 || $setup1 < $setup0 - 10.0 || $slew1 > $slew0 + 10.0} {
+    file rename -force $results/8_eco.odb $results/8_eco_rejected.odb
     keep_routed "the ECO's result is worse ($verdict)"
 }
 set report [open $reports/eco_route.txt a]
