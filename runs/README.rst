@@ -342,3 +342,39 @@ macros.
      - 
      - 
      - pass-4.rst
+   * - eco-r1 trial 1
+     - ECO on r1's routed database, touched nets and neighbours rerouted (rejected by its guard)
+     - -156.1
+     - 
+     - -183.9
+     - 
+     - 1
+     - 
+     - eco-r1.rst
+   * - eco-r1 trial 2
+     - ECO on r1's routed database, every net routed again from the guides
+     - -154.9
+     - -2,991
+     - +4.7 SS, -2.3 FF
+     - 
+     - 1
+     - 14,268
+     - eco-r1.rst
+   * - pass-4
+     - Global route finished in a later session (six threads, from the refined tree database)
+     - -24.1
+     - -395
+     - +10.2 SS, -8.1 FF
+     - 0
+     - 
+     - 
+     - pass-4.rst
+   * - pass-4
+     - Detailed route, extracted
+     - -57.8
+     - -881
+     - +5.3 SS, -6.8 FF
+     - 
+     - 0
+     - 14,204
+     - pass-4.rst
