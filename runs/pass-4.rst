@@ -379,3 +379,49 @@ ended before the stage's last route and report; the stage's
 figures after repair, detailed routing and the sign-off of pass-4 are for
 the next session, whose `make signoff` restarts at the global route
 stage if the build folder survives.
+
+5.5 Global route and detailed route, finished
+---------------------------------------------
+
+The next session ran the global route stage's second session
+(`flow/grt.tcl`) on the saved refined tree database, at six threads, and
+`make signoff` from there. Setup repair repeated the earlier figures
+exactly (-24.3 ps). Hold repair ended with every SS endpoint above
+8.7 ps after about 820 iterations, shift-mode hold went from -41.6 to
++10.0 ps, and the stage's last global route left no overflow. The stage
+took 67 minutes.
+
+.. code-block:: text
+
+   final |  0 |  15 |  0 | +0.3% |   8.708 |   0.000 | u_pilot_tracker/samples[156]_reg/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   Shift mode hold before repair: WNS -41.6 ps
+   Shift mode hold after repair: WNS 10.0 ps
+
+Detailed routing ended with no marker after 24 iterations (70 minutes,
+beside two other detailed routes). Setup lost 33.7 ps from the global
+route's estimate to the extracted route.
+
+.. list-table:: Pass-4 from global route to detailed route
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS SS / FF (ps)
+     - Markers
+   * - Global route, after repair
+     - -24.1 / -395
+     - +10.2 / -8.1
+     - 
+   * - Detailed route, extracted
+     - -57.8 / -881
+     - +5.3 / -6.8
+     - 0
+
+The worst routed path runs from the pilot tracker's `stream_kind[1]` to
+its `samples[81]` load enable: an OR3 and OR2 decode drives four placement
+buffers (BUFx5 with 62, 57 and 51 loads, 531 ps from the OR2 to the last
+AND2), and the launch register's leaf sits behind a refinement delay
+chain of five BUFx2 (139 ps), 136 ps later than the capture register. The
+ECO stage repairs hold only (`ECO_REPAIR_SETUP` = 0), so this path goes
+to sign-off as it stands.
