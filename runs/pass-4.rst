@@ -386,8 +386,8 @@ stage if the build folder survives.
 The next session ran the global route stage's second session
 (`flow/grt.tcl`) on the saved refined tree database, at six threads, and
 `make signoff` from there. Setup repair repeated the earlier figures
-exactly (-24.3 ps). Hold repair ended with every SS endpoint above
-8.7 ps after about 820 iterations, shift-mode hold went from -41.6 to
+exactly (-24.3 ps). Hold repair ended at WNS +8.7 ps against its 10 ps
+margin after about 820 iterations, shift-mode hold went from -41.6 to
 +10.0 ps, and the stage's last global route left no overflow. The stage
 took 67 minutes.
 
