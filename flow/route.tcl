@@ -12,22 +12,23 @@ if {![grt::have_routes]} {
     error "6_grt.odb holds no global routes"
 }
 
-# Gate cloning in repair names a clone after the gate's full path, such as
-# clone_1_u_gate_channel_estimator/u_icg. The parasitics' readers take the
-# slash as a hierarchy level that doesn't exist and drop those nets, so
-# such names lose their slashes here.
+# Gate cloning in repair names a clone and its output net after the gate's
+# full path, such as clone_1_u_gate_channel_estimator/u_icg and
+# clonenet_1_u_fft_input/_2133_. The parasitics' readers take the slash as
+# a hierarchy level that doesn't exist and drop those nets (STA-1650 on
+# four cloned gate clocks in r1), so such names lose their slashes here.
 set block [ord::get_db_block]
 set renamed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match clone_* $name] && [string first / $name] >= 0} {
+    if {[string match clone* $name] && [string first / $name] >= 0} {
         $inst rename [string map {/ _} $name]
         incr renamed
     }
 }
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[string match clone_* $name] && [string first / $name] >= 0} {
+    if {[string match clone* $name] && [string first / $name] >= 0} {
         $net rename [string map {/ _} $name]
         incr renamed
     }
