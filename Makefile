@@ -206,7 +206,8 @@ power-windows: $(FINAL_DB)
 # Sign-off: every result to GDS, the sign-off run and the own scripts
 # ------------------------------------------------------------------
 SIGNOFF_JOBS ?= 8
-# Extra options of the sign-off run, such as --record or --release
+# Extra options of the sign-off run, such as --record or --release. The
+# command refuses both in one run: the record is written by a run of its own.
 SIGNOFF_ARGS ?=
 
 # The own scripts run whatever the sign-off's verdict; the target fails if
