@@ -378,3 +378,21 @@ macros.
      - 0
      - 14,204
      - pass-4.rst
+   * - pass-4
+     - ECO at six threads (every net routed again), kept by its guard; sign-off run ended by the memory limit
+     - -53.7
+     - 
+     - -4.8 (worst corner)
+     - 
+     - 
+     - 
+     - pass-4.rst
+   * - release-1.0
+     - Clean `make signoff` of commit 70b7c29; ECO rejected by its guard, sign-off of the routed database: SIGNOFF FAIL, 20 passed
+     - -31.5 (sign-off)
+     - -340 (sign-off, 32 endpoints)
+     - func -17.7 FF, shift -114.3 SS (sign-off)
+     - 0
+     - 1
+     - 14,204
+     - release-1.0.rst

@@ -425,3 +425,22 @@ AND2), and the launch register's leaf sits behind a refinement delay
 chain of five BUFx2 (139 ps), 136 ps later than the capture register. The
 ECO stage repairs hold only (`ECO_REPAIR_SETUP` = 0), so this path goes
 to sign-off as it stands.
+
+5.6 ECO
+-------
+
+The ECO that routes every net again (runs/eco-r1.rst, trial 2) ran on
+pass-4's routed database at six threads. It inserted hold buffers to a
+WNS of +5 ps on the routed parasitics, and after its full detailed route
+the flow's timing read:
+
+.. code-block:: text
+
+   ECO figures: setup -57.8 to -53.7, hold -6.8 to -4.8, clock pin slew 132.0 to 133.3
+
+Its guard kept the ECO's database. Hold lost about 10 ps from the repair's
+figure to the new route's extraction, as in trial 2 on r1. The final
+database and views were built, and the sign-off run was ended by the
+machine's memory limit while the release run's ECO and a CI run were
+running; the run was then stopped and not repeated, since the release
+run (runs/release-1.0.rst) takes the same flow at eight threads.

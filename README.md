@@ -9,40 +9,37 @@ one flat ASAP7 macro with a 1.125 GHz core clock (889 ps), a 562.5 MHz
 AXI4-Lite register interface and eight single-port SRAMs, in an outline with a
 notch that holds the FFT.
 
-![Units, SRAMs, notch and pin edges after the clock tree, run pass-3](runs/pass-3/units.png)
+![Units, SRAMs, notch and pin edges of release 1.0](runs/release-1.0/units.png)
 
-The block is **not signed off**, and release 1.0 has not been made.
+The block is **not signed off**. Release 1.0 is commit 70b7c29, the layout
+of one `make signoff` from a clean checkout (runs/release-1.0.rst). The
+sign-off command refused `--record` and `--release` in one run, so its run
+was repeated by hand on the same build with `--record`, and the release
+bars were not applied. Its verdict:
 
-- The latest full `make signoff` from a clean checkout is run r1, on
-  commit 441a794 (pass-3's RTL and flow; runs/pass-4.rst, section 4):
-  SIGNOFF FAIL with 22 checks passed, failed on slack and record, open on
-  the RTL check, routing, clocks and electrical. It reproduced pass-3's
-  routed database (setup -157.6 ps, hold -19.8 ps SS and -26.8 ps FF,
-  one router marker), and then its ECO, which finished for the first
-  time, made hold and clock slew worse by rerouting clock leaves (hold
-  -138.4 ps SS and -171.1 ps FF at sign-off, 575 ps of clock pin slew at
-  78 pins). The ECO now keeps clock routes and its database stands only
-  if it is no worse than the routed one (commit 5849656).
-- The best signed-off layout is still pass-3's routed database without
-  the ECO (runs/pass-3.rst, section 7): setup -155.8 ps at SS, hold up to
-  65.2 ps in func and 160.4 ps in shift, port registers up to 128.0 ps
-  from the mean clock arrival, clock pin slew up to 100.8 ps, 295 slew
-  pins at SS, one router marker, eight RTL-check registers.
-- Pass-4 (runs/pass-4.rst) changed the RTL twice, each for a failing path
-  of pass-3's sign-off: the register block's busy flag now reaches the
-  root gate through the wake-up register, and the gates take reset from a
-  stage of their own. Its tree stage closed to -95.1 ps (pass-3 -169.1 ps)
-  with 6,806 hold buffers (pass-3 8,146). The clock refinement on a first
-  global route cut the spread of `clk` from 216.9 to 150.3 ps at SS and
-  moved `aclk` onto the mean of `clk`, but every repair after it in the
-  same session stopped with EST-0104. With the refinement in a session of
-  its own, setup repair on global-route parasitics ended at -24.3 ps
-  (pass-3: -149.8 ps); pass-4's layout had not reached detailed routing
-  or sign-off when this session ended.
+    SIGNOFF FAIL kerava_stbc (not signed off): 20 passed; failed: crossings, ir, slack; open: rtl, routing, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Every miss of the last sign-off stands in `signoff/pending` with its
-figure and cause. The metal picture of the routed layout is
-runs/pass-3/layout.png.
+Closed in release 1.0, against the previous full run r1 (pass-3's flow):
+setup at SS from -135.9 to -31.5 ps (32 endpoints), functional hold at SS
+met and at FF from -171.1 to -17.7 ps, the demapper output budget met,
+the `aclk` port registers within 44.5 ps of the mean, clock pin slew at TT from 575.3 ps at 78 pins to 121.2 ps at 12 pins, `clk` port registers over 44.5 ps from 260 to one, `aclk` register skew at SS from 326.1 to 53.9 ps and `clk`
+skew from 346.4 to 252.7 ps (own figures).
+
+Open, each in `signoff/pending` with its figure and cause: setup (-31.5 ps
+in the pilot tracker's sample load enables), hold (func -10.6 ps TT and
+-17.7 ps FF, shift -114.3 ps SS at the fabric reset port), slew at the
+cloned gates' scan enables (413 pins at SS), the reset synchronizers'
+first stages, which feed two flops since pass-4's RTL change (crossings),
+IR drop on VSS (2.113%, limit 2%), one router marker on the notch edge, the RTL check's 8 registers, one `clk` port register (114.4 ps from the mean at SS), clock pin slew at 12 pins, idle and partial-load power (23.4% and 57.6% of full load)
+and the mutant bar of a release (25 of 30 by the main bench alone). The
+ECO of the release run repaired hold to -3.3 ps but lost 10.7 ps of setup,
+and its guard kept the routed database (runs/release-1.0.rst, section 2).
+
+The views of release 1.0 are rebuilt from this checkout by `make views`
+(every flow stage before it runs as needed) and read back by
+`make views-check`; `make gds-image` draws the routed metal
+(runs/release-1.0/layout.png). The integration datasheet is
+doc/integration.rst.
 
 ## RTL freeze
 
@@ -69,46 +66,48 @@ and a notch of 40% by 35% of it, and is set in `flow/config.mk`:
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
 Timing is at SS with 5% OCV and 27 ps of setup uncertainty. Sign-off
-figures are those of the latest full run, r1 (`make signoff` from a clean
-checkout of commit 441a794, pass-3's flow), with pass-3's sign-off of its
-routed database without the ECO beside them where the ECO changed them.
-Pass-4's figures are of the stages it reached.
+figures are those of release 1.0, the latest full run (`make signoff`
+from a clean checkout, commit 70b7c29, with the sign-off run repeated by
+hand with `--record`; runs/release-1.0.rst). Earlier figures are given
+beside them where they show a change.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, placed | within 5% of 889 ps (-44 ps) | WNS -57.4 ps after detailed placement, ideal clocks | pass-3 |
-| Core clock, after the tree | 889 ps at SS | WNS -95.1 ps after repair, `fft_valid` to the FFT input's gate (pass-3: -169.1 ps) | pass-4 |
-| Core clock, global route | 889 ps at SS | WNS -149.8 ps after repair, no overflow with the trunk rule off | pass-3 (g1) |
-| Core clock, routed and extracted | 889 ps at SS, TT and FF | setup -135.9 ps at SS (117 endpoints), worst at the `aclk` clear toggles to the root gate, open (pass-3: -155.8 ps, 88 endpoints) | r1 sign-off |
-| Output budgets | met | dm_valid 30.8 ps over at SS, from the reset synchronizer, open (pass-3: 13.1 ps) | r1 sign-off |
-| Hold, routed and extracted | met at SS, TT and FF in both modes | after r1's ECO func -138.4 ps SS, -155.5 ps TT, -171.1 ps FF, shift -163.5 ps SS; before it -19.8 ps SS, -26.8 ps FF (extracted); open (pass-3 sign-off without the ECO: func -65.2 / -29.7 / -20.3 ps, shift -160.4 ps) | r1 sign-off |
-| Global-route overflow | none | 0 on M2 to M7 | pass-3 (g1) |
-| Routing and DRC | no violation | 2 router markers (M2 at the notch edge as in pass-3, M5 at a clock leaf the ECO rerouted), open; the sign-off deck passes | r1 sign-off |
-| LVS | clean | pass | pass-3 sign-off |
-| RTL to netlist registers | every register equal | 8 differ (pass-2: 501), open | r1 sign-off |
-| Gate-level simulation | every bench run passes | 24 of 24 | r1 sign-off |
-| Static IR drop | at most 2% per rail | 0.61% VDD, 0.64% VSS | r1 sign-off |
-| Clock pin slew at TT | at most 60 ps | 575.3 ps at 78 pins, clock leaves rerouted by the ECO, and pulse width 161.6 ps short at 20 clock pins, open (pass-3 without the ECO: 100.8 ps, 37 pins) | r1 sign-off |
-| Port registers from the mean clock arrival | at most 44.5 ps at every corner | clk 134.4 ps SS, 80.8 ps TT, 53.2 ps FF; aclk 286.3 ps SS at the fabric reset synchronizer, open (pass-3: clk 128.0 ps SS) | r1 sign-off |
-| Slew | at most 320 ps | 162 pins over at SS, worst 778.2 ps at scan enables of gates, open (pass-3: 295, 884.3 ps) | r1 sign-off |
+| Core clock, placed | within 5% of 889 ps (-44 ps) | WNS -122.4 ps after detailed placement, ideal clocks, at the reset tree to `fft_ready`, open (pass-3: -57.4 ps) | release 1.0 |
+| Core clock, after the tree | 889 ps at SS | WNS -95.1 ps after repair, `fft_valid` to the FFT input's gate (pass-3: -169.1 ps) | release 1.0 |
+| Core clock, global route | 889 ps at SS | WNS -17.6 ps after repair, no overflow (pass-3: -149.8 ps) | release 1.0 |
+| Core clock, routed and extracted | 889 ps at SS, TT and FF | setup -31.5 ps at SS (32 endpoints, 0.34 ns in all), the pilot tracker's `stream_kind` to its sample load enables, met at TT and FF, open (r1: -135.9 ps) | release 1.0 sign-off |
+| Output budgets | met | met (r1: `dm_valid` 30.8 ps over) | release 1.0 sign-off |
+| Hold, routed and extracted | met at SS, TT and FF in both modes | func met at SS, -10.6 ps TT, -17.7 ps FF; shift -114.3 ps SS, -82.3 ps TT, -65.5 ps FF at `aresetn` to the fabric reset synchronizer; open (r1: func -138.4 / -155.5 / -171.1 ps) | release 1.0 sign-off |
+| Global-route overflow | none | 0 on M2 to M7 | release 1.0 |
+| Routing and DRC | no violation | 1 router marker, M7 spacing of `u_symbol_store/slot_read_data[494]` to the notch obstruction at (218.7, 118.0) on the notch's lower edge, open (r1: 2 markers) | release 1.0 sign-off |
+| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | release 1.0 sign-off |
+| RTL to netlist registers | every register equal | 8 of 10,087 differ (combine sequencer), 72 RTL registers without partner, open (pass-2: 501); the equivalence check of outputs passes | release 1.0 sign-off |
+| Gate-level simulation | every bench run passes | 24 of 24 | release 1.0 sign-off |
+| Static IR drop | at most 2% per rail | VSS 2.113% at a clock delay cell, VDD 0.59%, open (r1: 0.61% VDD, 0.64% VSS) | release 1.0 sign-off |
+| Clock pin slew at TT | at most 60 ps | 121.2 ps at 12 of 9,875 pins, worst at the channel estimator's `wide_write`, open (r1: 575.3 ps at 78 pins) | release 1.0 sign-off |
+| Port registers from the mean clock arrival | at most 44.5 ps at every corner | `clk` 1 of 539 over, the channel store's `read_data[243]` at 114.4 ps SS, 71.8 ps TT, 48.4 ps FF; `aclk` met; open (r1: 260 over, 134.4 ps, and `aclk` 286.3 ps) | release 1.0 sign-off |
+| Slew | at most 320 ps | 413 pins over at SS, 189 at TT, 195 at FF, worst 633.1 ps at the symbol store and at the cloned FFT input gates' scan enables, open (r1: 162 pins, 778.2 ps) | release 1.0 sign-off |
+| Reset synchronizers | first stage feeds one flop | both first stages feed the second stage and the gates' copy of it (`stage2_gate`, pass-4's RTL), open | release 1.0 sign-off |
 | Lane cycles per pair (8 chains, 80 MHz) | at most 1,872 | 1,872 (one lane) | bench workload |
 | Phase latency after last pilot | at most 30 cycles | 27 | bench workload, back_to_back |
 | Last output after a pair's last tone | at most 2,250 cycles | 1,955 | bench workload |
-| Coverage, main bench | 90% of lines and branches | 92.7% lines, 95.2% branches | r1 sign-off; pass-4's RTL passes too |
-| Mutants, main bench alone | 85% at a release | 83.3% (25 of 30), open; 27 of 30 with every bench | r1 sign-off; the same on pass-4's RTL |
-| Placed cells | about 96,000 (spec 10, corrected) | 93,990 placed, 105,171 routed | pass-3 |
-| Utilization of the notched core | 53% at placement | 53.5% at placement, 55.9% routed | pass-3 |
-| SLVT share | at most 28% of cells | 24.9% | pass-3 own figures |
-| Gated flops | at least 90% (plan 98%) | 99.94% | pass-3 own figures |
-| Insertion delay and skew, `clk` | reported | SS 504.4 to 775.8 ps (skew 271.4), TT 382.2 to 563.9 (181.8), FF 317.1 to 449.6 (132.5) | pass-3 own figures |
-| Hold buffers after the tree | at most 2,000 (spec 7) | 6,806 (pass-3: 8,146), open | pass-4 tree stage |
-| Standard-cell power, full load at TT | reported | 4.71 mW (31.98 mW with the SRAMs' Liberty figures), sign-off power run; r1 31.98 mW in all | pass-3 sign-off, r1 |
-| Idle and partial-load power | at most 15% and 45% of full load | 22.9% and 57.6% (pass-2: 18.0% and 45.3%), open | pass-3 power windows |
-| SRAM power at TT, full, idle and partial load | reported, estimate | 27.26, 25.03 and 26.07 mW on the typical-only Liberty | pass-3 power windows |
-| Scan shift, eight chains | every chain shifts | all eight pass on the final netlist (2,922 cycles) | pass-3 |
-| Four-state reset | no control output unknown after reset | pass | make xcheck |
-| CI time | aim of 20 minutes | 34 minutes 2 s on a clean clone of 9f182a1 and 41 minutes 54 s on 1dac6d1, each beside flow runs on the same machine (previous landing 28 minutes 38 s) | CI |
-| Hand-off views | build and read back | VIEWS PASS on pass-3's final database (LEF, Liberty SS/TT/FF, netlist with 9,869 listed scan flops, GDS) | pass-3 |
+| Coverage, main bench | 90% of lines and branches | pass, 3 of 3 items (r1: 92.7% lines, 95.2% branches) | release 1.0 sign-off |
+| Mutants, main bench alone | 85% at a release | 83.3% (25 of 30), 95.0% in control logic, open; no survivor is caught by a check true to the specification (tests/README.rst, section 8) | release 1.0 sign-off |
+| Placed cells | about 96,000 (spec 10, corrected) | 94,005 placed, 105,034 routed | release 1.0 |
+| Utilization of the notched core | 53% at placement | 53.5% at placement, 55.9% routed | release 1.0 |
+| SLVT share | at most 28% of cells | 24.7% | release 1.0 own figures |
+| Gated flops | at least 90% (plan 98%) | 99.92% | release 1.0 own figures |
+| Insertion delay and skew, `clk` | reported | SS 518.3 to 771.0 ps (skew 252.7), TT 388.9 to 565.7 (176.8), FF 318.8 to 455.3 (136.6) (r1 SS skew 346.4) | release 1.0 own figures |
+| Insertion delay and skew, `aclk` | reported | SS 614.6 to 668.5 ps (53.9), TT 439.4 to 481.2 (41.8), FF 338.3 to 372.4 (34.1) (r1 SS skew 326.1) | release 1.0 own figures |
+| Hold buffers after the tree | at most 2,000 (spec 7) | 6,806 (pass-3: 8,146), open | release 1.0 tree stage |
+| Standard-cell power, full load at TT | reported | 4.70 mW (31.96 mW with the SRAMs' Liberty figures, sign-off power run) | release 1.0 |
+| Idle and partial-load power | at most 15% and 45% of full load | 1.102 mW (23.4%) and 2.708 mW (57.6%) of 4.702 mW, open | release 1.0 power windows |
+| SRAM power at TT, full, idle and partial load | reported, estimate | 27.26, 25.03 and 26.07 mW on the typical-only Liberty | release 1.0 power windows |
+| Scan shift, eight chains | every chain shifts | all eight pass on the final netlist (2,922 cycles) | release 1.0 |
+| Four-state reset | no control output unknown after reset | pass | release 1.0 (make xcheck) |
+| CI time | aim of 20 minutes | 57 minutes 20 s on a clean clone of 640e309, at the lowest priority beside the release run's ECO and sign-off; earlier 34 minutes 2 s and 41 minutes 54 s beside flow runs | CI |
+| Hand-off views | build and read back | VIEWS PASS (LEF, Liberty SS/TT/FF, netlist with 9,871 listed scan flops, GDS); model port slacks at SS -401.7 ps setup at `fft_valid` and -343.2 ps hold at `s_axi_bresp[1]`, open | release 1.0 |
 
 The design is one flat macro, so timing across a hierarchy of hardened
 blocks does not apply.
@@ -129,7 +128,7 @@ Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 and
 | `make views-check`, `make views-check-self-test` | Reads each view back (LEF and netlist in OpenROAD, Liberty in OpenSTA with the port constraints, GDS in KLayout); the self-test damages the LEF and a Liberty and must fail |
 | `make unit-image` | Picture of the units' cells, the SRAMs with their pin edges, the notch and the pins (`IMAGE_DB` picks the stage) |
 | `make gds-image` | Picture of the routed metal layers of the GDS |
-| `make signoff` | Everything above, then `signoff run signoff/kerava_stbc.toml` (options in `SIGNOFF_ARGS`, such as `--record` or `--release`) and the project's own scripts, which run whatever the sign-off's verdict |
+| `make signoff` | Everything above, then `signoff run signoff/kerava_stbc.toml` (options in `SIGNOFF_ARGS`, such as `--record` or `--release`, which the command refuses together) and, beside it, the project's own scripts; the target passes only on SIGNOFF PASS with every own script passing |
 | `make own-figures` | Utilization of the notched core, threshold flavours, gated flops, insertion delay, skew and clock slew for each mode and corner |
 | `make scan-shift`, `make scan-shift-self-test` | Shift through all eight chains of a netlist; the self-test breaks one chain and must fail |
 | `make own-figures-self-test` | The own figures on a copy of the final layout with every cell swapped to SLVT, which must fail the SLVT share, and with a clock gate disabled, which must stop them |
