@@ -16,10 +16,10 @@ ports and their behaviour are specified in the Kerava-STBC interface
 specification. This datasheet gives what the chip's top level must know to
 place, connect, clock, power and test the block.
 
-Every figure below names the run that gave it. The figures are those of run
-pass-2, its sign-off run and the views written from its final database. The
-block is not signed off (section 9), and the figures will change with the
-next pass.
+Every figure below names the run that gave it. The figures are those of
+release 1.0 (commit 70b7c29), its sign-off run and the views written from
+its final database. The block is not signed off (section 9), and the
+figures will change with the next pass.
 
 The block is delivered as the views below. They are built by `make views`
 from the final database, and `make views-check` reads each one back in the
@@ -111,10 +111,10 @@ The constraints drive both clock ports with BUFx2, as every other input.
 
 The tree of each clock starts at its port. The spread of the register
 arrivals is given below. It was measured by the project's own figures on
-the final database of run pass-2, with the SDC's driving cell at the clock
-port.
+the final database of release 1.0, with the SDC's driving cell at the
+clock port.
 
-.. list-table:: Register clock arrivals, run pass-2, ps
+.. list-table:: Register clock arrivals, release 1.0, ps
    :header-rows: 1
 
    * - Corner
@@ -123,51 +123,52 @@ port.
      - `aclk` insertion
      - `aclk` skew
    * - SS
-     - 144.5 to 604.5
-     - 460.0
-     - 91.3 to 296.0
-     - 204.6
+     - 518.3 to 771.0
+     - 252.7
+     - 614.6 to 668.5
+     - 53.9
    * - TT
-     - 102.2 to 453.1
-     - 350.9
-     - 63.6 to 214.0
-     - 150.5
+     - 388.9 to 565.7
+     - 176.8
+     - 439.4 to 481.2
+     - 41.8
    * - FF
-     - 79.1 to 370.7
-     - 291.6
-     - 48.3 to 168.6
-     - 120.3
+     - 318.8 to 455.3
+     - 136.6
+     - 338.3 to 372.4
+     - 34.1
 
 The timing models count from the clock ports without a driving cell,
 and so with an ideal transition there, because write_timing_model would
 count the driving cell into every arc. Each model holds the minimum
 and maximum clock tree paths and states, in its library comment, the mean
 arrival over the block's registers. Those of the models written from the
-final database of run pass-2 are listed below.
+final database of release 1.0 are listed below.
 
-.. list-table:: Mean register arrival in the timing models, run pass-2, ps
+.. list-table:: Mean register arrival in the timing models, release 1.0, ps
    :header-rows: 1
 
    * - Corner
      - `clk`
      - `aclk`
    * - SS
-     - 381.7
-     - 225.9
+     - 569.4
+     - 519.2
    * - TT
-     - 291.3
-     - 168.6
+     - 432.8
+     - 378.9
    * - FF
-     - 240.8
-     - 135.6
+     - 356.7
+     - 296.9
 
 The top level must balance the registers that exchange data with the
 block against the block's mean register arrival. Its clock must
 therefore reach `clk` and `aclk` earlier than its own registers by these
-figures. The
-block's skew is not balanced in run pass-2: the port registers lie up to
-301.5 ps from the mean arrival at SS (sign-off run of pass-2), so a top
-level balanced to the mean still sees that spread at the ports.
+figures. In release 1.0 every port register of `aclk` and all but one of
+`clk` lie within 44.5 ps of the mean arrival at every corner. The
+exception, the channel store's `read_data[243]`, lies 114.4 ps from the
+mean at SS (sign-off run of release 1.0), so a top level balanced to the
+mean sees that register late.
 
 4. Port timing
 ==============
@@ -226,25 +227,28 @@ budgets, with each clock port given the negative mean arrival of the
 table in section 3.2, which is what a top level balanced to the mean
 gives it. The models carry no OCV derates. The worst port slacks were:
 
-.. list-table:: Port slack on the timing models written from run pass-2
+.. list-table:: Port slack on the timing models written from release 1.0
    :header-rows: 1
 
    * - Corner
      - Setup
      - Hold
    * - SS
-     - -71.3 ps at `fft_data[73]`
-     - +29.6 ps at `dm_first`
+     - -401.7 ps at `fft_valid`
+     - -343.2 ps at `s_axi_bresp[1]`
    * - TT
-     - +81.2 ps at `fft_valid`
-     - +4.8 ps at `dm_first`
+     - -169.1 ps at `fft_valid`
+     - -260.1 ps at `s_axi_bresp[1]`
    * - FF
-     - +156.4 ps at `fft_valid`
-     - -9.8 ps at `dm_first`
+     - -42.7 ps at `fft_valid`
+     - -211.2 ps at `s_axi_bresp[1]`
 
-The FFT inputs miss their budget at SS, and the demapper outputs change
-too early for a 0 ps hold budget at FF. Both stand open with the block's
-clock tree (section 9).
+These slacks disagree with the sign-off run of the same database, which
+meets every output budget and finds one port register outside 44.5 ps of
+the mean. Pass-2's models read -71.3 ps at SS and pass-3's -363.2 ps. The
+cause of the difference between the models and the flat timing is not
+found, so the models' port arcs must not yet be used for the top level's
+timing without a flat check (section 9).
 
 5. Resets
 =========
@@ -319,11 +323,13 @@ a 21.6 um pitch, from y = 1.07 um to 180.9 um left of the notch and to
      - 1.6 um on a 21.6 um pitch
 
 The chip's grid must join every M9 strap and must put no M8 over the
-block. The sign-off run of pass-2 found a static drop of 0.57% on VDD and
-0.51% on VSS (4.02 and 3.60 mV) with every M9 strap held at its ideal
-supply, against the specification's 2% per rail. The drop of the chip's
-own grid up to these straps adds to these figures, so the chip's grid may
-take at most 1.43% on VDD and 1.49% on VSS at the straps. The figures rest
+block. The sign-off run of release 1.0 found a static drop of 0.59% on VDD
+(4.1 mV) and 2.113% on VSS (14.8 mV, at a clock delay cell at (113.6,
+52.4) um) with every M9 strap held at its ideal supply, against the
+specification's 2% per rail, so VSS is open (section 9; pass-2 had 0.57%
+and 0.51%). The drop of the chip's own grid up to these straps adds to
+these figures, so on VDD the chip's grid may take at most 1.41% at the
+straps, and on VSS the block leaves none until its own drop is repaired. The figures rest
 on the power of the SRAMs' typical models and are estimates (section 10).
 
 8. Scan
@@ -332,65 +338,73 @@ on the power of the SRAMs' typical models and are estimates (section 10).
 In the shift mode `scan_en` and `test_mode` are both 1. Every clock gate is
 then open, the reset ports bypass the synchronizers, and each chain shifts
 from `scan_in[i]` to `scan_out[i]` at up to 200 MHz. Both ports are 0 in
-operation. The chains of run pass-2 are listed below, and
+operation. The chains of release 1.0 are listed below, and
 `kerava_stbc_chains.txt` gives every flop in shift order.
 
-.. list-table:: Scan chains, run pass-2
+.. list-table:: Scan chains, release 1.0
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
      - Data at `scan_out`
-   * - 0 to 6
+   * - 0, 1, 3, 5
      - `clk`
-     - 1,400
+     - 1,396
      - As shifted in
+   * - 2, 4, 6
+     - `clk`
+     - 1,397
+     - Inverted
    * - 7
      - `aclk`
-     - 95
-     - Inverted
+     - 96
+     - As shifted in
 
 Every scan flop passes its scan input on through its inverting output, so
 a chain with an odd number of flops inverts. The two stages of both reset
 synchronizers are on no chain. The project's shift simulation passes all
-eight chains of the final netlist of run pass-2.
+eight chains of the final netlist of release 1.0 (2,922 cycles).
 
 9. Sign-off status
 ==================
 
-The sign-off run of pass-2 checked the final database at SS, TT and FF in
-both modes on extracted parasitics, and ended SIGNOFF OPEN. It passed 22
-checks, among them the bench, coverage and mutants, the gate-level
-simulation, equivalence of the synthesized and final netlists, crossings,
-placement, macros, the power grid, static IR drop, DRC, LVS, parasitics
-and the SDC checks. The checks listed below are open.
+The sign-off run of release 1.0 checked the routed database at SS, TT and
+FF in both modes on extracted parasitics, and ended SIGNOFF FAIL. It
+passed 20 checks, among them the bench, coverage and mutants, the
+gate-level simulation, equivalence of the synthesized and final netlists,
+placement, macros, the power grid, DRC, LVS, parasitics, power, the output
+budgets and the SDC checks. The checks listed below failed or are open.
 
-.. list-table:: Open checks of the sign-off run of pass-2
+.. list-table:: Checks not passed in the sign-off run of release 1.0
    :header-rows: 1
 
    * - Check
      - Finding
    * - slack
-     - Setup -254.2 ps at SS in `func`, met at TT and FF and in `shift`.
-       Hold -14.7, -26.5 and -34.4 ps at SS, TT and FF in both modes
+     - Setup -31.5 ps at SS in `func` (32 endpoints), met at TT and FF.
+       Hold in `func` met at SS, -10.6 ps at TT and -17.7 ps at FF; in
+       `shift` -114.3 ps at SS at `aresetn` to the fabric synchronizer
+   * - crossings
+     - The first stage of each reset synchronizer feeds two flops
+   * - ir
+     - 2.113% on VSS (section 7)
    * - clocks
-     - Port registers up to 301.5 ps from the mean arrival at SS (limit
-       44.5 ps). Clock pin slew 159.3 ps at TT (limit 60 ps)
+     - One `clk` port register 114.4 ps from the mean arrival at SS
+       (limit 44.5 ps). Clock pin slew 121.2 ps at TT at 12 pins (limit
+       60 ps)
    * - electrical
-     - 374 pins over the 320 ps slew limit at SS
+     - 413 pins over the 320 ps slew limit at SS
    * - routing
-     - Four spacing markers of the detailed router
-   * - structure
-     - Each `scan_out` driven twice in the netlist of pass-2. The flow has
-       been corrected since
+     - One spacing marker of the detailed router on the notch's edge
    * - rtl
-     - 501 registers whose next state differs between RTL and netlist
+     - 8 registers whose next state differs between RTL and netlist
 
 Some checks did not run in full. DRC ran on 114 of the die's 570 windows,
-the kit has no antenna rules, and the hold ECO was off, so the final
-database is the routed one. No timing of the block inside the chip has
-been run, since there is no top level yet.
+the kit has no antenna rules, and the ECO's database was rejected by its
+guard, so the final database is the routed one. The release bars were not
+applied. No timing of the block inside the chip has been run, since there
+is no top level yet.
 
 10. SRAM models
 ===============
@@ -402,8 +416,8 @@ Liberty model only, a LEF and no layout, which affects the figures below.
   with a derate of 10% either way, and is an estimate. This covers the
   block's own setup and hold figures and every arc of the timing models
   that passes through an SRAM.
-- The power of the SRAMs (27.27 of 30.69 mW at TT under the workload, in
-  the sign-off run of pass-2) comes from their Liberty model, so the IR
-  drop of section 7 is an estimate.
+- The power of the SRAMs (27.26 of 31.96 mW at TT under the workload, in
+  the power windows and sign-off run of release 1.0) comes from their
+  Liberty model, so the IR drop of section 7 is an estimate.
 - The GDS holds the SRAMs as empty cells. DRC and LVS took them as their
   LEF pins, and the chip's GDS must merge the real SRAM layouts.

@@ -1092,26 +1092,31 @@ macros' typical-only Liberty and are estimates.
    * - Window
      - Standard cells, pass-2 (mW)
      - Standard cells, pass-3 (mW)
-     - Share of full load, pass-3
+     - Standard cells, release 1.0 (mW)
+     - Share of full load, release 1.0
      - SRAMs, estimate (mW)
    * - Full load
      - 3.425
      - 4.712
+     - 4.702
      - 100%
      - 27.26
    * - Idle
      - 0.618
      - 1.079
-     - 22.9%
+     - 1.102
+     - 23.4%
      - 25.03
    * - Partial load
      - 1.550
      - 2.712
+     - 2.708
      - 57.6%
      - 26.07
 
-Idle and partial load miss their limits in both runs. Pass-2's idle power
-was mostly leakage of about 107,000 cells, of which about 11,000 are hold
-buffers. Pass-3's balanced tree adds padding ahead of the root gates,
+Idle and partial load miss their limits in all three runs. Pass-2's idle
+power was mostly leakage of about 107,000 cells, of which about 11,000 are
+hold buffers. Pass-3's balanced tree adds padding ahead of the root gates,
 which toggles in idle, and the share grew. Pass-3's figures are those of
-its routed database without the ECO.
+its routed database without the ECO, and release 1.0's those of its
+routed database, which its ECO left unchanged.
