@@ -264,7 +264,8 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
        second stage asserted one edge later and failed the gating bench's
        reset_gates_open check, so it was dropped
      - Bench and gating bench on the RTL, four-state reset check; pass-4's
-       tree stage, where the path is gone; pass-4's sign-off not yet run
+       tree stage, where the path is gone; release 1.0's sign-off, whose
+       crossings check fails on the fix (DR-31)
    * - DR-27
      - The builder's latency padding used its largest buffer: 277 BUFx12f
        drew 1.03 of 4.71 mW at full load and 0.39 of 1.08 mW idle
@@ -312,3 +313,16 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
        change only that delay, cannot be caught at the ports
      - Directed side-by-side runs of the original RTL and the two mutants
        (not in the repository); tests/README.rst, section 8
+   * - DR-31
+     - The fix of DR-26 takes the gates' reset copy from the first stage of
+       each reset synchronizer, which then feeds two flops. After a
+       metastable first stage the copy and the second stage can release one
+       cycle apart, so the gates and their flops leave reset on different
+       edges (release 1.0's sign-off, crossings check)
+     - Serious
+     - Open. The copy must come from the second stage or later. A copy one
+       edge later asserts one edge later in reset, as the dropped first form
+       of DR-26 did, so the gating bench's reset_gates_open check and the
+       reset's minimum length (interface specification, section 5.1) must
+       be checked against it
+     - Release 1.0's sign-off run (runs/release-1.0.rst, section 3)
