@@ -204,6 +204,27 @@ the run's report are r1's; signoff/pending now carries this run's
 figures, with the output budget's row removed and rows added for the
 crossings and IR checks.
 
+3.1 Release bars
+----------------
+
+With the record written, the sign-off was run again on the same build with
+`--release` at 07:08 (39 minutes), from commit 616e410, which changes only
+documents and the pending rows' texts (the output budget's row removed, rows
+for crossings and IR added):
+
+.. code-block:: text
+
+   signoff run signoff/kerava_stbc.toml -j 8 --release --out build/signoff/release
+   SIGNOFF FAIL kerava_stbc (not signed off): 21 passed; failed: rtl, crossings, routing,
+     ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt,
+     levels, faults
+
+At the release bars every open item fails. The record check passed 26 of
+26 figures against runs/signoff.csv, and the mutants passed: the main bench
+alone caught 26 of the 30 mutants drawn over all modules (survivors 9, 11,
+18 and 27 of tests/README.rst, section 8), where the record run's note gave
+83.3% (25 of 30) for the same commit; the difference was not investigated.
+
 4. Own scripts
 ==============
 
@@ -235,9 +256,8 @@ database and views.
 5. Not run
 ==========
 
-The release bars (`--release`) were not applied, since the command
-refused them beside `--record`; a release run against the new record is
-the next run. The ECO's own database, which met hold within 3.3 ps, was
+The release bars were applied in a run of their own after the record run
+(section 3.1). The ECO's own database, which met hold within 3.3 ps, was
 rejected by its guard and not signed off. DRC ran on the 114 windows that
 the command draws, not on the whole die. SRAM timing and power rest on
 typical-only models and are estimates. The layout run at six threads

@@ -14,8 +14,9 @@ notch that holds the FFT.
 The block is **not signed off**. Release 1.0 is commit 70b7c29, the layout
 of one `make signoff` from a clean checkout (runs/release-1.0.rst). The
 sign-off command refused `--record` and `--release` in one run, so its run
-was repeated by hand on the same build with `--record`, and the release
-bars were not applied. Its verdict:
+was repeated by hand on the same build with `--record`, and then with
+`--release` (SIGNOFF FAIL, 21 passed, the record and the mutant bar met).
+The record run's verdict:
 
     SIGNOFF FAIL kerava_stbc (not signed off): 20 passed; failed: crossings, ir, slack; open: rtl, routing, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
@@ -31,7 +32,8 @@ in the pilot tracker's sample load enables), hold (func -10.6 ps TT and
 cloned gates' scan enables (413 pins at SS), the reset synchronizers'
 first stages, which feed two flops since pass-4's RTL change (crossings),
 IR drop on VSS (2.113%, limit 2%), one router marker on the notch edge, the RTL check's 8 registers, one `clk` port register (114.4 ps from the mean at SS), clock pin slew at 12 pins, idle and partial-load power (23.4% and 57.6% of full load)
-and the mutant bar of a release (25 of 30 by the main bench alone). The
+and the main bench's mutant figure, which the release-bar run passed at 26
+of 30 and the record run noted at 25 of 30. The
 ECO of the release run repaired hold to -3.3 ps but lost 10.7 ps of setup,
 and its guard kept the routed database (runs/release-1.0.rst, section 2).
 
@@ -93,7 +95,7 @@ beside them where they show a change.
 | Phase latency after last pilot | at most 30 cycles | 27 | bench workload, back_to_back |
 | Last output after a pair's last tone | at most 2,250 cycles | 1,955 | bench workload |
 | Coverage, main bench | 90% of lines and branches | pass, 3 of 3 items (r1: 92.7% lines, 95.2% branches) | release 1.0 sign-off |
-| Mutants, main bench alone | 85% at a release | 83.3% (25 of 30), 95.0% in control logic, open; no survivor is caught by a check true to the specification (tests/README.rst, section 8) | release 1.0 sign-off |
+| Mutants, main bench alone | 85% at a release | 86.7% (26 of 30) in the release-bar run, pass; the record run noted 83.3% (25 of 30); 95.0% in control logic | release 1.0 sign-off |
 | Placed cells | about 96,000 (spec 10, corrected) | 94,005 placed, 105,034 routed | release 1.0 |
 | Utilization of the notched core | 53% at placement | 53.5% at placement, 55.9% routed | release 1.0 |
 | SLVT share | at most 28% of cells | 24.7% | release 1.0 own figures |
