@@ -355,3 +355,28 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
        flop (rtl/pilot_tracker.sv)
      - Main bench (all runs); pass-5's sign-off, where the path is no
        longer among the misses (runs/pass-5.rst, section 3.3)
+   * - DR-33
+     - The FFT input's single unit gate took `fft_valid` in its enable and
+       clocked the whole unit, whose branch put the gate's clock pin 461 ps
+       ahead of the mean arrival at SS; from a port budget of 311 ps after
+       the mean, its enable missed setup by 109.4 ps at pass-5's sign-off
+     - Serious
+     - The unit gate clocks only the framing, the skid buffer's control
+       and the ready flop; the skid entries hang on `clk` through the
+       gates of their own load enables; the rest of the unit has a gate
+       of its own on the unit's registered flags (spec 7). Each register
+       loads at the same edges as before
+     - Main bench (all runs); the gating bench (fft_gate_wakes,
+       fft_stream_follows, idle_gates_closed, reset_gates_open,
+       scan_opens_gates); pass-6's layout run (runs/pass-6.rst)
+   * - DR-34
+     - The tree stage's hold repair put four buffers (207 ps at SS) on
+       the `dm_ready` trunk, ahead of the output stage's head registers,
+       which are clocked up to 61 ps after the mean at FF; the same trunk
+       feeds the head gate's enable, which missed setup by 121.5 ps at
+       pass-5's sign-off
+     - Moderate
+     - Hold repair at the tree stage and on the global route keeps 40 ps
+       of setup slack on the paths it delays (flow/config.mk,
+       HOLD_SETUP_MARGIN_PS), so its buffers go where setup has room
+     - Pass-6's layout run (runs/pass-6.rst)

@@ -823,8 +823,21 @@ on cells and nets and 10% on the macros, whose Liberty is typical only.
 ========================
 
 Each clock has a root gate that stops its whole tree while the domain is
-idle. The FFT input's unit gate is driven by `clk` itself, beside the root
-gate, so that `fft_valid` wakes that unit in the cycle it arrives. The root
+idle. The FFT input's gates are driven by `clk` itself, beside the root
+gate, so that `fft_valid` wakes that unit in the cycle it arrives. Its unit
+gate (`u_gate_fft_input`) opens on `fft_valid`, its own flags and reset, and
+clocks only the framing registers, the skid buffer's control and the
+`fft_ready` flop. The two skid entries hang on `clk` directly, each on the
+gate that synthesis infers from its load enable, a transfer into that
+entry. The tone stream, the events, the status and the configuration
+shadow have a gate of their own (`u_gate_fft_stream`) that opens on the
+unit's registered flags and reset. Every load enable under the stream gate
+implies one of its flags or reset, and every entry's load implies
+`fft_valid`, so each register loads at the same edges as under one gate
+for the whole unit. Until pass-5 one unit gate clocked the whole unit; its
+branch put its clock pin 461 ps ahead of the mean arrival at SS, and its
+enable from `fft_valid` missed setup by 109.4 ps at sign-off (review
+DR-33). The root
 gate of `clk` opens on the gates' reset and an ungated register that holds
 the busy flags of the register block and of the other units, the FFT
 input's included, from the cycle before. The register block's flag reached
@@ -849,9 +862,9 @@ own flags and the pending work of the store, the combine sequencer and the
 output stage. That work passes an ungated register first, so STATUS.BUSY
 falls two cycles after the last pending work ends. Fine gates inferred
 by synthesis from register enables follow the valids of register groups.
-Every gate enable comes from registered state, except the gate of the skid
-buffer at the FFT pins, which takes `fft_valid` and the registered
-`fft_ready`, the gates of the AXI input registers, which take the AXI
+Every gate enable comes from registered state, except the FFT input's unit
+gate and the gates of the skid entries at the FFT pins, which take
+`fft_valid` and the registered `fft_ready`, the gates of the AXI input registers, which take the AXI
 valids, and the gates of the output registers whose hold enable is a ready
 input (`dm_ready`, `s_axi_bready`, `s_axi_rready`). Those gates are placed
 next to their pins. The ungated flops are the reset synchronizers and the

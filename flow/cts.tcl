@@ -160,7 +160,7 @@ report_clock_spread $reports/cts_spread.txt
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 {*}$::env(REPAIR_TIMING_ARGS) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS) -verbose
 set shift_hold [repair_shift_hold $::env(HOLD_MARGIN_PS)]
 
 # The fast flavour is held to its share by moving cells with room to spare

@@ -81,6 +81,12 @@ if {$::env(ECO_REPAIR_DESIGN)} {
 }
 if {$::env(ECO_REPAIR_SETUP)} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    # Setup repair clones gates onto the scan enable nets that were just
+    # repaired: pass-5's sign-off had its worst slew, 645 ps, at such a
+    # clone's SE pin. Those nets are repaired again.
+    if {$::env(ECO_REPAIR_DESIGN)} {
+        repair_test_nets
+    }
 }
 if {$::env(ECO_REPAIR_HOLD)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose

@@ -41,7 +41,7 @@ if {"setup" in $repairs} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
 }
 if {"hold" in $repairs} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS) -verbose
     repair_shift_hold $::env(HOLD_MARGIN_PS)
 }
 if {"setup" in $repairs} {

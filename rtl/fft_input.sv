@@ -3,7 +3,17 @@
 // ------------------------------------------------------------------
 
 module fft_input import kerava_pkg::*; (
+  // Three clocks of one domain (specification, section 7): clk opens on
+  // fft_valid and clocks the framing, the skid buffer's control and the
+  // ready flop; clk_skid is the clock ahead of every gate, on which the
+  // skid entries gate by their own load enables, each a take; clk_stream
+  // opens on the unit's registered flags and clocks the tone stream, the
+  // events and the status. Every load enable on clk_skid implies fft_valid
+  // and every one on clk_stream implies the busy flag or reset, so each
+  // register loads at the same edges as under one gate for the unit.
   input  logic              clk,
+  input  logic              clk_skid,
+  input  logic              clk_stream,
   input  logic              rst,
   input  logic              port_rst,
 
@@ -198,14 +208,17 @@ module fft_input import kerava_pkg::*; (
   config_t           entry_config [2];
 
   // Each entry loads only on a transfer, so its gate follows fft_valid.
+  // The entries hang on the clock ahead of the unit gate: their own gates
+  // are then the only gates between the clock and the capture bank, and
+  // their enables, which carry fft_valid, meet the clock late enough.
   for (genvar e = 0; e < 2; e++) begin : g_entry
-    always_ff @(posedge clk)
+    always_ff @(posedge clk_skid)
       if (take && write_pointer == 1'(e)) begin
         entry_data[e]  <= fft_data;
         entry_frame[e] <= frame;
       end
 
-    always_ff @(posedge clk)
+    always_ff @(posedge clk_skid)
       if (take && fft_first && write_pointer == 1'(e))
         entry_config[e] <= {cfg_chain_enable, cfg_bandwidth, cfg_kp, cfg_ki};
   end
@@ -248,7 +261,7 @@ module fft_input import kerava_pkg::*; (
   // pair_busy show the store's state two cycles behind the stream. A first
   // tone also waits while a tone or an abort is on the stream or in those
   // input registers.
-  always_ff @(posedge clk)
+  always_ff @(posedge clk_stream)
     if (rst || tone_valid || pkt_abort || unit_input_valid)
       unit_input_valid <= !rst && (tone_valid || pkt_abort);
 
@@ -264,7 +277,7 @@ module fft_input import kerava_pkg::*; (
   assign pop  = start || start_drop || discard || advance;
   assign emit = start || advance;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk_stream)
     if (rst || emit || close)
       stream_open <= !rst && emit && !head.last;
 
@@ -288,7 +301,7 @@ module fft_input import kerava_pkg::*; (
   // Configuration shadow
   // ----------------------------------------------------------------
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk_stream)
     if (rst || start) begin
       pkt_chain_enable <= rst ? 8'd0 : head_config.chain_enable;
       pkt_bandwidth    <= rst ? BW_80 : head_config.bandwidth;
@@ -309,14 +322,14 @@ module fft_input import kerava_pkg::*; (
     for (int j = 0; j < CHAINS; j++)
       sample_mask[24*j+:24] = {24{chain_mask[j]}};
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk_stream)
     if (rst || emit || tone_valid) begin
       tone_valid       <= !rst && emit;
       tone_packet_last <= !rst && emit && head.normal_end;
       tone_abnormal    <= !rst && emit && head.last && !head.normal_end;
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk_stream)
     if (emit) begin
       tone_data         <= head_data & sample_mask;
       tone_kind         <= head.kind;
@@ -341,7 +354,7 @@ module fft_input import kerava_pkg::*; (
 
   // An abort follows the packet's last tone on the stream, or the close by
   // fft_first, which holds the new first tone back for that cycle.
-  always_ff @(posedge clk)
+  always_ff @(posedge clk_stream)
     if (rst || event_pending || pop || close || tone_valid) begin
       pkt_start <= !rst && (start || start_drop);
       pkt_abort <= !rst && abort_next;
@@ -356,7 +369,7 @@ module fft_input import kerava_pkg::*; (
   // Status
   // ----------------------------------------------------------------
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk_stream)
     if (rst || count_clear || pkt_start)
       packet_count <= rst || count_clear ? 16'(pkt_start && !rst) : packet_count + 16'd1;
 
@@ -364,7 +377,7 @@ module fft_input import kerava_pkg::*; (
 
   assign error_event = {err_drop, err_odd, err_tones};
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk_stream)
     if (rst || error_event != 3'd0 || error_clear != 3'd0)
       error_flags <= rst ? 3'd0 : error_flags & ~error_clear | error_event;
 
@@ -372,7 +385,7 @@ module fft_input import kerava_pkg::*; (
 
   assign busy_next = in_packet || dropping || stream_open || work_pending;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk_stream)
     if (rst || busy_next != status_busy)
       status_busy <= !rst && busy_next;
 

@@ -166,6 +166,7 @@ module kerava_stbc import kerava_pkg::*; (
   // ----------------------------------------------------------------
 
   logic clk_fft_input;
+  logic clk_fft_stream;
   logic clk_symbol_store;
   logic clk_channel_estimator;
   logic clk_gain_reciprocal;
@@ -176,11 +177,25 @@ module kerava_stbc import kerava_pkg::*; (
   logic clk_axil_regs;
   logic aclk_axil_regs;
 
+  // The gate that takes fft_valid clocks only the FFT input's framing,
+  // its skid buffer's control and its ready flop, so that its branch is
+  // shallow and its clock pin lies late enough for a port enable: pass-5's
+  // gate clocked the whole unit from 461 ps ahead of the mean at SS and
+  // its enable missed by 109.4 ps from fft_valid. The skid entries gate on
+  // the clock by their own load enables, and the rest of the unit has a
+  // gate of its own on the unit's registered flags (review DR-33).
   clock_gate u_gate_fft_input (
     .clk         (clk),
     .enable      (rst_gate || fft_valid || busy_fft_input),
     .test_enable (scan_en),
     .gated_clk   (clk_fft_input)
+  );
+
+  clock_gate u_gate_fft_stream (
+    .clk         (clk),
+    .enable      (rst_gate || busy_fft_input),
+    .test_enable (scan_en),
+    .gated_clk   (clk_fft_stream)
   );
 
   // The units that take the tone stream open for the cycle in which a tone
@@ -356,6 +371,8 @@ module kerava_stbc import kerava_pkg::*; (
 
   fft_input u_fft_input (
     .clk               (clk_fft_input),
+    .clk_skid          (clk),
+    .clk_stream        (clk_fft_stream),
     .rst               (rst),
     .port_rst          (rst_port),
     .fft_valid         (fft_valid),

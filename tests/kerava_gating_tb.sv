@@ -12,7 +12,7 @@ module kerava_gating_tb;
 
   localparam int MAX_LINES       = 16384;
   localparam int MAX_PACKETS     = 64;
-  localparam int GATES           = 12 + kerava_pkg::LANES;
+  localparam int GATES           = 13 + kerava_pkg::LANES;
   localparam int RESET_CYCLES    = 8;
   localparam int SETTLE_CYCLES   = 64;
   localparam int IDLE_CYCLES     = 2000;
@@ -41,7 +41,8 @@ module kerava_gating_tb;
   localparam int TRACKER    = 7;
   localparam int SEQUENCER  = 8;
   localparam int OUT_GATE   = 9;
-  localparam int LANE_GATE  = 12;
+  localparam int STREAM     = 12;
+  localparam int LANE_GATE  = 13;
 
   // ----------------------------------------------------------------
   // Ports
@@ -162,6 +163,7 @@ module kerava_gating_tb;
   // edges that a gate must pass, by clk edge number modulo RING
   bit          need_root   [RING];
   bit          need_fft    [RING];
+  bit          need_stream [RING];
   bit          need_output [RING];
   bit          need_aclk   [RING];
 
@@ -247,8 +249,9 @@ module kerava_gating_tb;
     gate_name[9]  = "u_gate_output_stage";
     gate_name[10] = "u_gate_axil_regs";
     gate_name[11] = "u_gate_axil_regs_fabric";
+    gate_name[12] = "u_gate_fft_stream";
     for (int i = 0; i < kerava_pkg::LANES; i++)
-      gate_name[12 + i] = $sformatf("g_lane[%0d].u_gate_lane", i);
+      gate_name[LANE_GATE + i] = $sformatf("g_lane[%0d].u_gate_lane", i);
     for (int g = 0; g < GATES; g++) begin
       gate_on_aclk[g] = g == ROOT_ACLK || g == 11;
       gate_probes[g] = 0;
@@ -378,6 +381,8 @@ module kerava_gating_tb;
         require(ROOT_CLK, done, need_output[done % RING] ? "output_gates_open" : "root_open_for_tone");
       if (need_fft[done % RING])
         require(FFT_GATE, done, "fft_gate_wakes");
+      if (need_stream[done % RING])
+        require(STREAM, done, "fft_stream_follows");
       if (need_output[done % RING])
         require(OUT_GATE, done, "output_gates_open");
       if (need_aclk[done % RING])
@@ -398,12 +403,14 @@ module kerava_gating_tb;
     end
     need_root[done % RING] = 1'b0;
     need_fft[done % RING] = 1'b0;
+    need_stream[done % RING] = 1'b0;
     need_output[done % RING] = 1'b0;
     need_aclk[done % RING] = 1'b0;
 
     if (rst_n === 1'b1 && scan_en === 1'b0) begin
       if (fft_valid === 1'b1 && fft_ready === 1'b1) begin
         need_fft[next % RING] = 1'b1;
+        need_stream[(next + 1) % RING] = 1'b1;
         need_root[(next + 2) % RING] = 1'b1;
         if (!in_packet && fft_first === 1'b1) begin
           in_packet = 1'b1;
