@@ -125,10 +125,15 @@ export SLVT_TARGET_PCT      ?= 25
 # Bounds the detailed route to about an hour and a half; markers left
 # after the last iteration are reported and listed as open
 export ROUTE_END_ITER       ?= 24
-# Hold lost about 10 ps from the repair's own figure to the extraction of
-# the ECO's new route (release 1.0: -3.3 ps after a 5 ps margin; r1's
-# trial 2 likewise), so the margin covers that loss.
-export ECO_HOLD_MARGIN_PS   ?= 15
+# Hold is lost from the repair's own figure to the extraction of the
+# ECO's new route: about 10 ps in release 1.0 (-3.3 ps after a 5 ps
+# margin) and 22 ps in pass-5 (-7.1 ps after 15 ps), so the margin is 25.
+export ECO_HOLD_MARGIN_PS   ?= 25
+# Slew repair on global-route and routed parasitics aims this share under
+# the limit. Pass-5's ECO repaired 122 slew misses on the routed
+# parasitics and 79 on the test nets, and after its route the sign-off
+# still found 97 pins over 320 ps, up to 566 ps outside the scan enables.
+export REPAIR_SLEW_MARGIN_PCT ?= 15
 # Pass-2's hold ECO stopped with DRT-1231 on a scan enable pin that it
 # had not touched. The ECO now routes every net again.
 export ECO_REPAIR_HOLD      ?= 1

@@ -76,8 +76,8 @@ global_route -start_incremental
 # scan enables of gates that the global route's setup repair cloned
 # (review DR-29). They are repaired with the case lifted.
 if {$::env(ECO_REPAIR_DESIGN)} {
-    repair_design -verbose
-    repair_test_nets
+    repair_design -verbose -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT)
+    repair_test_nets -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT)
 }
 if {$::env(ECO_REPAIR_SETUP)} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
@@ -85,7 +85,7 @@ if {$::env(ECO_REPAIR_SETUP)} {
     # repaired: pass-5's sign-off had its worst slew, 645 ps, at such a
     # clone's SE pin. Those nets are repaired again.
     if {$::env(ECO_REPAIR_DESIGN)} {
-        repair_test_nets
+        repair_test_nets -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT)
     }
 }
 if {$::env(ECO_REPAIR_HOLD)} {

@@ -35,7 +35,7 @@ report_stage_timing $reports/grt_before_repair.txt "Global route, before repair"
 # ECO on the extracted parasitics of the routed database.
 set repairs $::env(GRT_REPAIR)
 if {"design" in $repairs} {
-    repair_design
+    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT)
 }
 if {"setup" in $repairs} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose

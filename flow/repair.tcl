@@ -185,9 +185,9 @@ proc place_fill {} {
 # Case analysis holds scan_en and test_mode constant, and repair_design
 # leaves constant nets alone, so scan_en reached all 9,383 scan and gate
 # enables from one BUFx2. Their trees are built with the case lifted.
-proc repair_test_nets {} {
+proc repair_test_nets {args} {
     set ports [get_ports {scan_en test_mode}]
     unset_case_analysis $ports
-    repair_design
+    repair_design {*}$args
     set_case_analysis 0 $ports
 }
