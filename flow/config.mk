@@ -111,11 +111,6 @@ export HOLD_MARGIN_PS       ?= 10
 # register's late-clocked flops, shared with the head gate's enable, which
 # then missed setup by 121.5 ps at sign-off once routed.
 export HOLD_SETUP_MARGIN_PS ?= 40
-# Most loads that repair_design leaves on one driver at placement. In
-# pass-5 the placer's buffers on the symbol store's slot select drove 28
-# to 40 loads each at 183 to 272 ps of slew, the worst path after routing
-# (-119.0 ps at first_data).
-export PLACE_MAX_FANOUT     ?= 24
 # Below the 28% limit, so routing repair has room
 export SLVT_TARGET_PCT      ?= 25
 

@@ -24,9 +24,6 @@ foreach port {scan_en test_mode} {
 # ------------------------------------------------------------------
 # Slew, capacitance and fanout
 # ------------------------------------------------------------------
-# The sign-off sets no fanout limit; the flow's bounds the placer's
-# buffer chains on wide selects (PLACE_MAX_FANOUT in flow/config.mk).
-set_max_fanout $::env(PLACE_MAX_FANOUT) [current_design]
 repair_design
 repair_test_nets
 
