@@ -124,6 +124,11 @@ export ROUTE_END_ITER       ?= 24
 # ECO's new route: about 10 ps in release 1.0 (-3.3 ps after a 5 ps
 # margin) and 22 ps in pass-5 (-7.1 ps after 15 ps), so the margin is 25.
 export ECO_HOLD_MARGIN_PS   ?= 25
+# Port-fed gate enables whose last logic cell stands farther than this
+# from the gate get a copy beside it (0: off). On pass-6's tree database
+# with the same repair, the skid entries' cloned gates went from -51.9 ps
+# to met with the copies, their enable logic having stood 215 um away.
+export ECO_LOCAL_ENABLES_UM ?= 60
 # Slew repair on global-route and routed parasitics aims this share under
 # the limit. Pass-5's ECO repaired 122 slew misses on the routed
 # parasitics and 79 on the test nets, and after its route the sign-off

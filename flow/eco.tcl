@@ -8,6 +8,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/repair.tcl
+source $flow_dir/enables.tcl
 load_stage 7_route.odb
 
 set block [ord::get_db_block]
@@ -69,6 +70,22 @@ if {![failing]} {
 remove_fillers
 set before [snapshot $block]
 global_route -start_incremental
+
+# Port-fed gate enables far from their gates get a copy of their last
+# logic cell beside the gate (flow/enables.tcl); the repairs below then
+# buffer the copies' inputs. A make started before the setting existed
+# does not pass it, and the stage then takes the setting's default.
+if {![info exists ::env(ECO_LOCAL_ENABLES_UM)]} {
+    puts "ECO: ECO_LOCAL_ENABLES_UM not set, taken as 60 um"
+    set ::env(ECO_LOCAL_ENABLES_UM) 60
+}
+if {$::env(ECO_LOCAL_ENABLES_UM) > 0} {
+    set report [open $reports/eco_enables.txt w]
+    set copies [localize_port_enables $block $::env(ECO_LOCAL_ENABLES_UM) $report]
+    puts $report "Enable copies: $copies"
+    close $report
+    puts "ECO: $copies enable copies"
+}
 
 # Slew and capacitance on the routed parasitics. The scan and test
 # enables are held constant by case analysis, which repair_design leaves
