@@ -99,12 +99,24 @@ module combine_sequencer import kerava_pkg::*; (
       context_last      <= pair_last;
       context_bandwidth <= pair_bandwidth;
       chain_total       <= order_count;
-      tone_cycles       <= 4'((order_count + 4'(LANES - 1)) / 4'(LANES));
       start_phase1      <= pair_phase1;
       start_phase2      <= pair_phase2;
       for (int p = 0; p < CHAINS; p++)
         chain_order[p] <= order_next[p];
     end
+
+  // A pair takes one tone cycle for every LANES chains. With one lane that
+  // is the chain count itself, and a register of its own would only copy
+  // chain_total: synthesis merged the two, and the sign-off's register
+  // check left the copy's top bit without a partner (pass-6's tree
+  // database, 44 registers of this unit not proved through it).
+  if (LANES == 1) begin : g_one_lane
+    assign tone_cycles = chain_total;
+  end else begin : g_lanes
+    always_ff @(posedge clk)
+      if (take_pair)
+        tone_cycles <= 4'((order_count + 4'(LANES - 1)) / 4'(LANES));
+  end
 
   // Reset, although every read follows a load: unreset, its bits that
   // every load sets became constants in synthesis, which the sign-off's
