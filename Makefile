@@ -110,7 +110,7 @@ $(ROUTE_DB): $(GRT_DB) flow/route.tcl flow/repair.tcl $(FLOW_SDC) $(KIT_SCRIPTS)
 	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/7_route.log > /dev/null
 	cat $(FLOW_REPORTS)/route.txt $(FLOW_REPORTS)/route_timing.txt
 
-$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/enables.tcl flow/repair.tcl $(FLOW_SDC) $(KIT_SCRIPTS) $(SETTINGS)/eco.vars
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/enables.tcl flow/hold_trim.tcl flow/repair.tcl $(FLOW_SDC) $(KIT_SCRIPTS) $(SETTINGS)/eco.vars
 	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/8_eco.log > /dev/null
 	cat $(FLOW_REPORTS)/eco.txt
 

@@ -122,8 +122,10 @@ export SLVT_TARGET_PCT      ?= 25
 export ROUTE_END_ITER       ?= 24
 # Hold is lost from the repair's own figure to the extraction of the
 # ECO's new route: about 10 ps in release 1.0 (-3.3 ps after a 5 ps
-# margin) and 22 ps in pass-5 (-7.1 ps after 15 ps), so the margin is 25.
-export ECO_HOLD_MARGIN_PS   ?= 25
+# margin) and 22 ps in pass-5 (-7.1 ps after 15 ps). A margin of 25 ps
+# was tried in pass-6's first ECO: 8,874 endpoints lay under it and hold
+# repair inserted 9,039 buffers, so it was stopped and the margin is 15.
+export ECO_HOLD_MARGIN_PS   ?= 15
 # Port-fed gate enables whose last logic cell stands farther than this
 # from the gate get a copy beside it (0: off). On pass-6's tree database
 # with the same repair, the skid entries' cloned gates went from -51.9 ps

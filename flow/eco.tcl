@@ -9,6 +9,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/enables.tcl
+source $flow_dir/hold_trim.tcl
 load_stage 7_route.odb
 
 set block [ord::get_db_block]
@@ -97,6 +98,11 @@ if {$::env(ECO_REPAIR_DESIGN)} {
     repair_test_nets -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT)
 }
 if {$::env(ECO_REPAIR_SETUP)} {
+    # Hold buffers that only cost setup go first (flow/hold_trim.tcl)
+    set report [open $reports/eco_hold_trim.txt w]
+    set trimmed [trim_hold_buffers $::env(ECO_HOLD_MARGIN_PS) 0.6 $reports/eco_trim_paths.txt $report]
+    close $report
+    puts "ECO: $trimmed hold buffers removed from paths that miss setup"
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
     # Setup repair clones gates onto the scan enable nets that were just
     # repaired: pass-5's sign-off had its worst slew, 645 ps, at such a
