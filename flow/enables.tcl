@@ -45,6 +45,25 @@ proc enable_from_port {net} {
     return 0
 }
 
+# The net of a port's first buffer, or the port's own net: the copy of an
+# enable reads the port there, next to the pin, not at the end of the
+# buffers that carried it to the original logic
+proc enable_port_net {net} {
+    set nearest $net
+    for {set step 0} {$step < 8} {incr step} {
+        if {[llength [$net getBTerms]]} {
+            return $nearest
+        }
+        set driver [enable_driver $net]
+        if {$driver eq "" || ![enable_is_buffer [$driver getInst]]} {
+            return $nearest
+        }
+        set nearest $net
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $nearest
+}
+
 proc enable_centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -71,6 +90,10 @@ proc enable_remove_unloaded {net} {
 # Copies the last logic cell ahead of each far gate's enable. Returns the
 # number of copies; lists each in the report channel.
 proc localize_port_enables {block min_distance_um report} {
+    set long_wire_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+    if {$long_wire_buffer eq "NULL"} {
+        error "localize_port_enables: no BUFx4f_ASAP7_75t_R in the libraries"
+    }
     set min_distance [expr {round($min_distance_um * 1000)}]
     set copies 0
     set index 0
@@ -124,6 +147,9 @@ proc localize_port_enables {block min_distance_um report} {
         set copy [odb::dbInst_create $block $master $name]
         foreach input $inputs {
             lassign $input pin input_net
+            if {[enable_from_port $input_net]} {
+                set input_net [enable_port_net $input_net]
+            }
             [$copy findITerm $pin] connect $input_net
         }
         set out [odb::dbNet_create $block "${name}_net"]
@@ -133,6 +159,34 @@ proc localize_port_enables {block min_distance_um report} {
         enable_remove_unloaded $net
         $copy setLocation $gx $gy
         $copy setPlacementStatus PLACED
+        # A far input gets a buffer at its driver, which alone drives the
+        # long wire to the copy: on the routed database the ECO's repairs
+        # see no wire on such a new branch (pass-6's first try drove 50 fF
+        # from an INVx1, 863 ps of slew, -419 ps after the new route)
+        foreach iterm [$copy getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set input_net [$iterm getNet]
+            set source [enable_driver $input_net]
+            if {$source eq ""} {
+                continue
+            }
+            lassign [enable_centre [$source getInst]] sx sy
+            if {abs($sx - $gx) + abs($sy - $gy) < $min_distance} {
+                continue
+            }
+            set repeater [odb::dbInst_create $block $long_wire_buffer "${name}_drive_[[$iterm getMTerm] getName]"]
+            [$repeater findITerm A] connect $input_net
+            set branch [odb::dbNet_create $block "${name}_[[$iterm getMTerm] getName]_net"]
+            [$repeater findITerm Y] connect $branch
+            $iterm disconnect
+            $iterm connect $branch
+            $repeater setLocation $sx $sy
+            $repeater setPlacementStatus PLACED
+            puts $report [format "%s: input %s driven through %s from %s" $name \
+                [[$iterm getMTerm] getName] [$repeater getName] [[$source getInst] getName]]
+        }
         puts $report [format "%s: %s copied from %s (%.1f um away) for %s" \
             $name [$master getName] [$logic getName] [expr {$distance / 1000.0}] [$gate getName]]
         incr copies
