@@ -380,3 +380,25 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
        of setup slack on the paths it delays (flow/config.mk,
        HOLD_SETUP_MARGIN_PS), so its buffers go where setup has room
      - Pass-6's layout run (runs/pass-6.rst)
+   * - DR-35
+     - Port-fed clock gates stood away from their enable logic: the placer
+       put the FFT input's control and its gates with the root gate at x 27
+       to 47 um, and setup repair cloned the skid entries' gates beside the
+       capture bank at the pins, 215 um from their enable (pass-6's tree
+       stage, -91.1 ps)
+     - Serious
+     - The ECO copies the last logic cell of a port-fed enable beside its
+       gate, reading the port at its first buffer (flow/enables.tcl, spec
+       7). The placement cause, the clock nets pulling every gate to the
+       root gate, stays open
+     - Pass-6's ECO on the tree database and the routed one
+       (runs/pass-6.rst, section 1.2) and its sign-off
+   * - DR-36
+     - Hold repair at the tree stage runs before the refinement moves the
+       branches' clocks, so port paths kept hold buffers that the refined
+       tree no longer needs: seven on `fft_data[76]`, -103.1 ps of setup
+       at 153.3 ps of hold slack (pass-6's routed database)
+     - Moderate
+     - The ECO takes hold buffers off paths that miss setup while their
+       hold slack allows (flow/hold_trim.tcl)
+     - Pass-6's ECO (runs/pass-6.rst, section 1.5) and its sign-off

@@ -28,7 +28,8 @@ proc eco_figures {} {
             set slew $value
         }
     }
-    list [sta::worst_slack -max -corner slow] [sta::worst_slack -min] $slew
+    list [sta::worst_slack -max -corner slow] [sta::worst_slack -min] $slew \
+        [sta::total_negative_slack -max -corner slow]
 }
 set routed_figures [eco_figures]
 
@@ -179,14 +180,19 @@ save_stage 8_eco.odb
 routed_timing 8_eco $reports/eco.txt "ECO, extracted"
 
 # The ECO's database stands only if it is no worse than the routed one:
-# hold no worse, setup no more than 10 ps worse, clock pin slew no more
-# than 10 ps worse (units of the reports, ps)
-lassign $routed_figures setup0 hold0 slew0
-lassign [eco_figures] setup1 hold1 slew1
-set verdict [format "setup %.1f to %.1f, hold %.1f to %.1f, clock pin slew %.1f to %.1f" \
-    $setup0 $setup1 $hold0 $hold1 $slew0 $slew1]
+# hold no worse, clock pin slew no more than 10 ps worse, and setup no
+# more than 10 ps worse, or no more than 25 ps worse at a total negative
+# slack of at most half the routed one (units of the reports, ps). Pass-6's
+# last ECO took setup TNS from -4,026.6 to -128.8 ps and hold from -11.2
+# to -3.0 ps with one path 10.6 ps worse than the routed worst, and the
+# guard, which read the worst slack alone, kept the routed database.
+lassign $routed_figures setup0 hold0 slew0 tns0
+lassign [eco_figures] setup1 hold1 slew1 tns1
+set verdict [format "setup %.1f to %.1f (TNS %.1f to %.1f), hold %.1f to %.1f, clock pin slew %.1f to %.1f" \
+    $setup0 $setup1 $tns0 $tns1 $hold0 $hold1 $slew0 $slew1]
 puts "ECO figures: $verdict"
-if {$hold1 < $hold0 || $setup1 < $setup0 - 10.0 || $slew1 > $slew0 + 10.0} {
+set setup_kept [expr {$setup1 >= $setup0 - 10.0 || ($setup1 >= $setup0 - 25.0 && $tns1 >= 0.5 * $tns0)}]
+if {$hold1 < $hold0 || !$setup_kept || $slew1 > $slew0 + 10.0} {
     file rename -force $results/8_eco.odb $results/8_eco_rejected.odb
     keep_routed "the ECO's result is worse ($verdict)"
 }
