@@ -9,7 +9,7 @@ Run table
 Every run that decided something is listed below, with its record.
 runs/signoff.csv is written by the sign-off command (`signoff run
 signoff/kerava_stbc.toml --record`), last by the sign-off run of
-pass-5. Timing is
+pass-6. Timing is
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup
 uncertainty, from the placed database with estimated parasitics and ideal
 clocks unless the stage says otherwise. Area is standard-cell area without
@@ -423,3 +423,39 @@ macros.
      - 0
      - 14,384
      - pass-5.rst
+   * - pass-6
+     - Global route and repair, 12 threads
+     - -37.7
+     - -129
+     - +13.2 SS, -4.2 FF
+     - 0
+     - 
+     - 14,319
+     - pass-6.rst
+   * - pass-6
+     - Detailed route, extracted
+     - -103.1
+     - -4,027
+     - +12.3 SS, -11.2 FF
+     - 
+     - 0
+     - 14,319
+     - pass-6.rst
+   * - pass-6
+     - ECO, third try, extracted; rejected by its guard (worst slack alone)
+     - -113.7
+     - -129
+     - +15.6 SS, -3.0 FF
+     - 
+     - 0
+     - 14,454
+     - pass-6.rst
+   * - pass-6
+     - Clean `make signoff` of commit 8d85a77 (flow of 79cb4fa, ECO and sign-off of 0fce742 on branch pass-6); routed database kept; SIGNOFF FAIL, 23 passed
+     - -36.2 (sign-off)
+     - -399 (sign-off, 37 endpoints)
+     - func -11.2 FF, shift -11.2 FF (sign-off)
+     - 0
+     - 0
+     - 14,319
+     - pass-6.rst
