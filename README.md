@@ -132,7 +132,7 @@ beside them.
 | SRAM power at TT, full, idle and partial load | reported, estimate | 27.26, 25.03 and 26.07 mW on the typical-only Liberty | pass-6 power windows |
 | Scan shift, eight chains | every chain shifts | all eight pass on the final netlist (2,922 cycles) | pass-6 |
 | Four-state reset | no control output unknown after reset | pass | pass-6 (make xcheck) |
-| CI time | aim of 20 minutes | 14 minutes 37 s on a clean clone of f12e01a beside pass-6's sign-off run, and 18 minutes 29 s on 4b51f19 at the lowest priority beside its layout run at 12 threads ("ci: 6 passed, 0 failed" both); the RTL of f12e01a synthesizes to 96,234 cells | CI |
+| CI time | aim of 20 minutes | 14 minutes 37 s on a clean clone of f12e01a beside a 6-job run of the clock check, and 18 minutes 29 s on 4b51f19 at the lowest priority beside its layout run at 12 threads ("ci: 6 passed, 0 failed" both); the RTL of f12e01a synthesizes to 96,234 cells | CI |
 | Hand-off views | build and read back | VIEWS PASS (LEF, Liberty SS/TT/FF, netlist with 9,871 listed scan flops, GDS); model port slacks at SS -16.0 ps setup at `s_axi_awready` (+27.3 ps flat at sign-off) and 164.8 ps hold | pass-6 |
 
 The design is one flat macro, so timing across a hierarchy of hardened
