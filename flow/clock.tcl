@@ -793,7 +793,36 @@ proc pin_arrival {inst pin} {
     get_property [get_pins [$inst getName]/$pin] arrival_max_rise
 }
 
-proc slim_delay_buffers {block cell} {
+# A chain is ungated when no clock gate stands between its head and a
+# clock port: it switches in every window, idle included.
+proc chain_is_ungated {inst} {
+    set net [[$inst findITerm A] getNet]
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set pins [clock_stage_pins $driver]
+        if {![llength $pins] || [string match ICG* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm [lindex $pins 0]] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+}
+
+# scope: all, or ungated (only the chains that no clock gate stops)
+proc slim_delay_buffers {block cell {scope all}} {
     set master [[ord::get_db] findMaster $cell]
     # Chains: runs of chain cells, each driving only the next; a chain
     # starts where the cell ahead is no chain cell
@@ -824,6 +853,9 @@ proc slim_delay_buffers {block cell} {
             }
             lappend chain $next
             set last $next
+        }
+        if {$scope eq "ungated" && ![chain_is_ungated $inst]} {
+            continue
         }
         lappend chains $chain
     }

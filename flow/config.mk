@@ -97,12 +97,17 @@ export CLOCK_BALANCE_TOLERANCE_PS ?= 15
 # registers 125 ps behind the mean at FF (pass-3 trial).
 export CLOCK_DELAY_CELL     ?= BUFx2_ASAP7_75t_L
 # The builder's delay chains on the delay cell (flow/clock.tcl,
-# slim_delay_buffers). Off: on pass-4's placement the swapped chains left
-# the mean of clk 30 ps later after repair (653.6 ps at SS), BUFx2 stages
-# with three loads put 103 to 143 ps of slew on gate clocks, and the FFT
-# input's gate enable missed by 188.2 ps at the tree stage (trial p4s,
-# runs/pass-4.rst)
-export SLIM_DELAY_BUFFERS   ?= 0
+# slim_delay_buffers): none, all, or ungated. All chains: on pass-4's
+# placement the swapped chains left the mean of clk 30 ps later after
+# repair (653.6 ps at SS), BUFx2 stages with three loads put 103 to 143 ps
+# of slew on gate clocks, and the FFT input's gate enable missed by
+# 188.2 ps at the tree stage (trial p4s, runs/pass-4.rst). Ungated: only
+# the chains that no clock gate stops, which switch in idle. Pass-6 had
+# 86 BUFx12f of the builder's chains there (31 ahead of the registers on
+# the clock port, 10 and 14 ahead of the FFT input's gates, 19 ahead of
+# its cloned skid gates, 12 ahead of aclk's root gate), 0.672 mW of the
+# 1.434 mW idle power at sign-off.
+export SLIM_DELAY_BUFFERS   ?= ungated
 export SETUP_MARGIN_PS      ?= 10
 export HOLD_MARGIN_PS       ?= 10
 # Hold repair at the tree stage and on the global route leaves this much

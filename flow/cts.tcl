@@ -80,8 +80,8 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_spread $reports/cts_spread_tree.txt
-if {$::env(SLIM_DELAY_BUFFERS)} {
-    slim_delay_buffers $block $::env(CLOCK_DELAY_CELL)
+if {$::env(SLIM_DELAY_BUFFERS) ne "none"} {
+    slim_delay_buffers $block $::env(CLOCK_DELAY_CELL) $::env(SLIM_DELAY_BUFFERS)
     estimate_parasitics -placement
     report_clock_spread $reports/cts_spread_slim.txt
 }
