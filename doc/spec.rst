@@ -885,11 +885,18 @@ clock slew exceeds 60 ps at SS are split into groups of eight registers,
 before the balancing and again after it.
 The builder pads with chains of its largest buffer (BUFx12f), which in
 pass-3 drew 1.03 of the 4.71 mW of the cells at full load and 0.39 of the
-1.08 mW idle (277 cells). A swap of the chains to the delay cell (BUFx2,
-flow/clock.tcl, slim_delay_buffers) was tried on pass-4's placement and is
-off: the BUFx2 stages are slower and weaker, the mean of `clk` ended later,
-gate clocks saw up to 143 ps of slew and the FFT input's gate enable
-missed by 188 ps at the tree stage (runs/pass-4.rst). After the first
+1.08 mW idle (277 cells). A swap of every chain to the delay cell (BUFx2,
+flow/clock.tcl, slim_delay_buffers) was tried on pass-4's placement and
+left off: the BUFx2 stages are slower and weaker, the mean of `clk` ended
+later, gate clocks saw up to 143 ps of slew and the FFT input's gate
+enable missed by 188 ps at the tree stage (runs/pass-4.rst). The chains
+that no clock gate stops switch in every window, idle included: in
+pass-6, 86 BUFx12f ahead of the registers on the clock port, the FFT
+input's gates and the root gate of `aclk` drew 0.672 of the 1.434 mW idle
+power. Those chains alone are swapped to the delay cell before the
+balancing (SLIM_DELAY_BUFFERS = ungated), with cells taken off a chain
+until it arrives no later than before; the balancing that follows brings
+each gate back to the mean. After the first
 global route, the gates, the pure leaves and the branch of `aclk` are
 balanced again in the same way with the route's parasitics, because
 pass-3's routed units lay from 23 ps ahead of the mean to 118 ps behind it

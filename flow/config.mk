@@ -160,6 +160,14 @@ export GRT_REPAIR           ?= design setup hold
 # Gates, leaves and aclk's branch balanced again on the first global
 # route's parasitics
 export CLOCK_REFINE         ?= 1
+# SLVT cells with setup slack go to LVT on the ECO's extracted wires at the
+# final stage (flow/leakage.tcl): every SLVT cell outside the clock trees
+# with at least LEAKAGE_FIRST_PS of slack at SS, then back to SLVT each one
+# whose worst path keeps less than LEAKAGE_MARGIN_PS. Pass-6's SLVT logic
+# drew 0.456 of the 0.48 mW leakage in the idle window.
+export LEAKAGE_RECOVERY     ?= 1
+export LEAKAGE_FIRST_PS     ?= 40
+export LEAKAGE_MARGIN_PS    ?= 20
 
 # ------------------------------------------------------------------
 # Layout views for the GDS
