@@ -136,6 +136,11 @@ export ECO_HOLD_MARGIN_PS   ?= 15
 # with the same repair, the skid entries' cloned gates went from -51.9 ps
 # to met with the copies, their enable logic having stood 215 um away.
 export ECO_LOCAL_ENABLES_UM ?= 60
+# Buffers and inverters of low drive whose net spans more than their reach
+# take a stronger cell (flow/long_nets.tcl), on the routed wires and again
+# after the repairs. Pass-6's ECO left a BUFx2 driving the cloned skid
+# gates' scan enables 141 um away (627 ps at SS).
+export ECO_LONG_NET_DRIVERS ?= 1
 # Slew repair on global-route and routed parasitics aims this share under
 # the limit. Pass-5's ECO repaired 122 slew misses on the routed
 # parasitics and 79 on the test nets, and after its route the sign-off

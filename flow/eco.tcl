@@ -10,6 +10,8 @@ source $flow_dir/setup.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/enables.tcl
 source $flow_dir/hold_trim.tcl
+source $flow_dir/clock.tcl
+source $flow_dir/long_nets.tcl
 load_stage 7_route.odb
 
 set block [ord::get_db_block]
@@ -73,6 +75,20 @@ remove_fillers
 set before [snapshot $block]
 global_route -start_incremental
 
+# Small drivers of long nets (flow/long_nets.tcl), on the routed wires
+# first, then again on the nets that the repairs below make or change.
+# A make started before the setting existed does not pass it, and the
+# stage then takes the setting's default.
+if {![info exists ::env(ECO_LONG_NET_DRIVERS)]} {
+    puts "ECO: ECO_LONG_NET_DRIVERS not set, taken as 1"
+    set ::env(ECO_LONG_NET_DRIVERS) 1
+}
+set long_report [open $reports/eco_long_nets.txt w]
+if {$::env(ECO_LONG_NET_DRIVERS)} {
+    puts $long_report "On the routed wires:"
+    puts "ECO: [upsize_long_net_drivers $block $long_report] drivers of long nets upsized on the routed wires"
+}
+
 # Port-fed gate enables far from their gates get a copy of their last
 # logic cell beside the gate (flow/enables.tcl); the repairs below then
 # buffer the copies' inputs. A make started before the setting existed
@@ -116,6 +132,12 @@ if {$::env(ECO_REPAIR_HOLD)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
     repair_shift_hold $::env(ECO_HOLD_MARGIN_PS)
 }
+
+if {$::env(ECO_LONG_NET_DRIVERS)} {
+    puts $long_report "After the repairs:"
+    puts "ECO: [upsize_long_net_drivers $block $long_report] drivers of long nets upsized after the repairs"
+}
+close $long_report
 
 # Only new and changed cells move
 set after [snapshot $block]
