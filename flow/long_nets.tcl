@@ -51,15 +51,12 @@ proc upsize_long_net_drivers {block report} {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $clock_nets [$net getName]]} {
             continue
         }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
+        # enable_driver: flow/enables.tcl
+        set output [enable_driver $net]
+        if {$output eq ""} {
             continue
         }
+        set driver [$output getInst]
         set master [[$driver getMaster] getName]
         if {![regexp {^(BUF|INV)(x[0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master -> kind size flavour]} {
             continue
