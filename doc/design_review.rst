@@ -402,3 +402,36 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
      - The ECO takes hold buffers off paths that miss setup while their
        hold slack allows (flow/hold_trim.tcl)
      - Pass-6's ECO (runs/pass-6.rst, section 1.5) and its sign-off
+   * - DR-37
+     - The builder's delay chains that no clock gate stops switch in every
+       window: in pass-6, 86 BUFx12f ahead of the registers on the clock
+       port, the FFT input's gates and the root gate of `aclk` drew 0.672
+       of the 1.434 mW idle power (sign-off power by instance), after the
+       gate split of DR-33 added shallow branches beside the root gate
+     - Serious
+     - Those chains alone go to the delay cell before the balancing
+       (SLIM_DELAY_BUFFERS = ungated, spec 7); the chains behind clock
+       gates keep the builder's cell (DR-27)
+     - Tree-only trial on pass-6's placement (runs/pass-7.rst, section
+       1.1); pass-7's layout run and its power windows
+   * - DR-38
+     - SLVT cells drew 0.456 of the 0.48 mW leakage in pass-6's idle
+       window, and 15,378 of its 26,312 SLVT cells had at least 100 ps of
+       setup slack at SS on the ECO's extracted wires
+     - Serious
+     - The final stage swaps SLVT cells outside the clock trees with setup
+       slack to LVT on the extracted wires, where the swap is timed exactly,
+       and keeps 20 ps on every path it slows (flow/leakage.tcl)
+     - Trial on pass-6's ECO database (runs/pass-7.rst, section 1.2);
+       pass-7's layout run
+   * - DR-39
+     - Slew repair on the routed parasitics sees no wire on a net that a
+       repair has just made or changed: pass-6's ECO left one BUFx2
+       driving the cloned skid gates' scan enables 141 um away, 627 ps at
+       SS
+     - Moderate
+     - Buffers and inverters of low drive whose net spans more than their
+       reach take a stronger cell, on the routed wires and again after the
+       repairs (flow/long_nets.tcl)
+     - Trial on pass-6's routed database (runs/pass-7.rst, section 1.3);
+       pass-7's ECO
