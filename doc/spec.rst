@@ -1160,3 +1160,16 @@ which toggles in idle, and the share grew. Pass-3's figures are those of
 its routed database without the ECO, release 1.0's those of its
 routed database, which its ECO left unchanged, and pass-5's those after its
 ECO.
+
+Pass-6's sign-off power by instance traced its idle power (1.434 mW, 29.0%)
+to two causes. The builder's delay chains that no clock gate stops drew
+0.672 mW: 86 BUFx12f ahead of the registers on the clock port, the FFT
+input's gates and the root gate of `aclk`, which switch in every window.
+SLVT logic drew 0.456 of the 0.48 mW leakage. The first is met at the tree
+stage by swapping those chains alone to the delay cell (section 7), the
+second at the final stage, where SLVT cells with setup slack go to LVT on
+the extracted wires (flow/leakage.tcl); on pass-6's ECO database that step
+took idle from 29.0% to 24.6% and partial load from 59.3% to 57.5% of full
+load (runs/pass-7.rst, section 1.2). At partial load the delay chains
+behind the unit gates, which stay open for most of the window, drew 1.103
+of 2.670 mW after the step.

@@ -129,7 +129,11 @@ if {$::env(ECO_REPAIR_SETUP)} {
     }
 }
 if {$::env(ECO_REPAIR_HOLD)} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+    # Hold repair keeps setup slack here too (review DR-34): pass-7's
+    # first ECO, without it, put 2,227 hold buffers in, four of them
+    # (216 ps at SS) on dm_ready to the output stage's gates, -84.4 ps,
+    # and TNS went from -1,430.1 to -2,211.7 ps
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS) -verbose
     repair_shift_hold $::env(ECO_HOLD_MARGIN_PS)
 }
 
