@@ -9,7 +9,7 @@ Run table
 Every run that decided something is listed below, with its record.
 runs/signoff.csv is written by the sign-off command (`signoff run
 signoff/kerava_stbc.toml --record`), last by the sign-off run of
-pass-6. Timing is
+pass-7. Timing is
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup
 uncertainty, from the placed database with estimated parasitics and ideal
 clocks unless the stage says otherwise. Area is standard-cell area without
@@ -459,3 +459,93 @@ macros.
      - 0
      - 14,319
      - pass-6.rst
+   * - pass-7
+     - Tree stage only, pass-6's placement, ungated chains swapped (scratch, 3 threads)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass-7.rst
+   * - pass-7
+     - Tree stage only, pass-6's placement, every chain swapped; and with repair
+     - -121.0
+     - -719
+     - +3.8 SS, +5.1 FF
+     - 
+     - 
+     - 14,198
+     - pass-7.rst
+   * - pass-7
+     - Leakage step on pass-6's ECO database (p6e), then power windows, DRC, LVS, slack
+     - -113.7
+     - -128
+     - -3.0 FF
+     - 
+     - pass
+     - 14,454
+     - pass-7.rst
+   * - pass-7
+     - Detailed placement, 12 threads
+     - -64.5
+     - -754
+     - -8.3
+     - 
+     - 
+     - 
+     - pass-7.rst
+   * - pass-7
+     - Tree and repair, ungated chains swapped
+     - -14.4
+     - -14
+     - +4.8 SS, +0.1 FF
+     - 
+     - 
+     - 14,100
+     - pass-7.rst
+   * - pass-7
+     - Tree and repair on pass-7's placement, every chain swapped (scratch, 3 threads)
+     - -18.1
+     - -41
+     - -0.3 SS, +4.4 FF
+     - 
+     - 
+     - 14,062
+     - pass-7.rst
+   * - pass-7
+     - Global route and repair
+     - -26.1
+     - -167
+     - -6.2 SS, -2.1 FF
+     - 0
+     - 
+     - 14,316
+     - pass-7.rst
+   * - pass-7
+     - Detailed route, extracted
+     - -95.0
+     - -1,430
+     - -4.7 SS, -11.3 FF
+     - 
+     - 0
+     - 14,316
+     - pass-7.rst
+   * - pass-7
+     - ECO, extracted; kept by its guard
+     - -84.4
+     - -2,212
+     - +15.0 SS, -5.1 FF
+     - 
+     - 0
+     - 14,526
+     - pass-7.rst
+   * - pass-7
+     - Clean `make signoff` of commit 74bf1e3 (ECO and sign-off of 3f68a66); SIGNOFF FAIL, 23 passed
+     - -99.1 (sign-off)
+     - -3,266 (sign-off, 81 endpoints)
+     - func -5.1 FF, shift -5.1 FF (sign-off)
+     - 0
+     - 0
+     - 14,526
+     - pass-7.rst

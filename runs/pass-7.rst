@@ -161,3 +161,210 @@ The record check failed because runs/signoff.csv holds pass-6's routed
 figures. Against pass-6's routed sign-off: setup from 37 endpoints
 (0.40 ns) to 3 (0.119 ns) with a worse worst path, hold -11.2 to -10.0 ps
 (24 to 10 endpoints), slew at SS 197 to 32 pins.
+
+2. Run
+======
+
+The repository was cloned into an empty folder at commit 74bf1e3 (the
+RTL of commit f3f8cf6 and the ungated chain swap) and the run started at
+19:27 UTC with
+
+.. code-block:: text
+
+   make signoff NUM_CORES=12
+
+The clone followed main by fast-forward while the run went on: commit
+6e94216 (leakage step, final stage) during the global route, commits
+3b676a0 and 3f68a66 (long-net drivers, ECO) before the ECO. None of them
+touched a file of the stages that had run. The make was stopped at the
+ECO's start (21:38) and started again in the same folder with
+
+.. code-block:: text
+
+   make signoff NUM_CORES=12 SIGNOFF_ARGS=--record
+
+so that the sign-off wrote runs/signoff.csv and the ECO and final stage
+got their new settings from the make; it went on from the ECO. Synthesis
+to routing ran from the files of commit 74bf1e3, the ECO and all after it
+from those of commit 3f68a66. The ECO's hold repair there had no setup
+margin; commit fa17e7a, made after the ECO had run, adds it (section 3.3).
+
+3. Results
+==========
+
+3.1 Stages
+----------
+
+Every stage ran at 12 threads. Timing is the flow's own report at SS (and
+FF for hold), with the tree's clocks from the tree stage on.
+
+.. list-table:: Pass-7 by stage (pass-6 in brackets)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS (ps)
+     - Hold SS / FF (ps)
+     - Notes
+   * - Synthesis
+     -
+     -
+     - 96,234 cells (96,377)
+   * - Detailed placement
+     - -64.5 / -754.2 (-60.8 / -1,034)
+     - -8.3
+     -
+   * - Tree, after repair
+     - -14.4 / -14.4 (-91.1 / -3,147.7)
+     - +4.8 / +0.1
+     - 6 ungated chains, 79 cells swapped, 5 removed; 7,582 hold buffers
+       (7,888)
+   * - Global route, after repair
+     - -26.1 / -167.3 (-37.7 / -128.5)
+     - -6.2 / -2.1
+     - 0 overflow; 146 hold buffers (1,093)
+   * - Detailed route, extracted
+     - -95.0 / -1,430.1 (-103.1 / -4,026.6)
+     - -4.7 / -11.3
+     - 0 markers; worst the symbol store's second_slot[0] through a
+       BUFx5 and two BUFx3 of 21 to 25 loads
+   * - ECO, extracted
+     - -84.4 / -2,211.7
+     - +15.0 / -5.1
+     - 533 and 17 long-net drivers upsized, 2 enable copies, 13 hold
+       buffers taken off, 2,238 hold buffers in; kept by the guard
+       (worst slack 10.6 ps better)
+   * - Final, after the leakage step
+     - -84.4 / -2,205.7
+     - +15.0 / -5.1
+     - 17,033 cells to LVT, SLVT 24.1% to 8.4%
+
+The tree's spread after repair was 203.4 ps at SS (501.1 to 704.4 ps,
+mean 560.6 ps; pass-6 mean 640.0 ps at the gate balancing).
+
+3.2 Sign-off
+------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL kerava_stbc (not signed off): 23 passed; failed: rtl, clocks; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   fail pending/registers: nothing fails under the pending row kerava_stbc:rtl:registers: remove the row
+   fail pending/slew/*: nothing fails under the pending row kerava_stbc:clocks:slew/*: remove the row
+   fail setup/func/SS: -0.099101 ns (at least 0), dm_ready to u_output_stage/_63506_/ENA; 81 of 20849 endpoints miss, by 3.266 ns in all
+   fail hold/func/FF: -0.005134 ns (at least 0), u_symbol_store/stream_data[50]_reg/QN to u_symbol_store/g_slot[2].u_wide/u_macro/wd_in[50]; 4 of 20845 endpoints miss, by 0.01004 ns in all
+   fail slew/func/SS: 9 pins over; worst u_channel_estimator/stream_data[59]_reg/D 0.4301 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.11365 ns (at most 0.04445), u_reset_sync_core/stage2_reg/CLK at 0.6641, mean 0.5504; 11 of 540 port registers over
+
+The two failed checks fail only on pending rows that nothing fails under
+any more: the RTL check passes (the fix of commit f3f8cf6 in a layout for
+the first time; 18 of 31,042 compare points rest on 20,000 random cycles,
+as the tool notes), and the clock pin slew at TT is met. Both rows are
+removed. Passed besides: design, size, placement, structure, grid, LVS,
+crossings, parasitics, corners, equivalence, coverage (92.8% lines, 94.7%
+branches), constrained, exceptions, SDC, bench (16 of 16), routing (0
+markers), macros, gate-level simulation (24 of 24), IR (VDD 0.731%, VSS
+0.593%), DRC (114 windows), mutants (main bench alone 26 of 30, 86.7%),
+power and goals.
+
+Against pass-6's sign-off: setup worse (-99.1 ps on 81 endpoints against
+-36.2 ps on 37), all five worst paths `dm_ready` to the output stage
+through four hold buffers that the ECO put in; hold -5.1 ps on 4
+endpoints (-11.2 ps on 24); slew 9 pins at SS (197); port registers 11 of
+540 at SS (54), now also 10 at FF; clock pin slew and the RTL check met.
+
+3.3 The ECO's hold repair
+-------------------------
+
+The worst path of the sign-off runs from `dm_ready` (400 ps after the
+mean at SS) to the output stage's fine gate `_63506_`, through hold17428,
+hold17429, hold17466 and hold17467 (27.1, 81.4, 68.3 and 39.5 ps at SS):
+the ECO's hold repair inserted 2,227 buffers with 15 ps of hold margin and
+no setup margin, which the tree stage and the global route have had since
+DR-34. The routed database had -95.0 ps at a different path and TNS
+-1,430.1 ps; the ECO's TNS was -2,211.7 ps, and its guard kept it since
+its worst slack was better. Commit fa17e7a gives the ECO's hold repair the
+same 40 ps of setup margin. A second ECO with it, on pass-7's routed
+database in a scratch folder at 6 threads, inserted 2,020 hold buffers
+(section 3.6).
+
+3.4 Own scripts
+---------------
+
+.. list-table:: Own figures of pass-7 (final database)
+   :header-rows: 1
+
+   * - Figure
+     - Pass-7
+     - Pass-6
+   * - SLVT share
+     - 8.4% (pass)
+     - 24.7%
+   * - Gated flops
+     - 99.90% (pass)
+     - 99.90%
+   * - Utilization of the notched core
+     - 56.6%
+     - 56.1%
+   * - `clk` insertion and skew, SS / TT / FF
+     - 501.5 to 746.9 (245.4) / 367.1 to 541.4 (174.2) / 290.3 to 438.1
+       (147.8) ps
+     - 177.1 / 122.9 / 94.5 ps of skew
+   * - `aclk` insertion and skew, SS / TT / FF
+     - 602.9 to 622.1 (19.2) / 417.9 to 439.8 (21.8) / 312.4 to 336.5
+       (24.1) ps
+     - 32.2 / 21.3 / 19.8 ps
+   * - Clock tree pin slew at TT, every pin of the tree
+     - 203.2 ps, 93 pins over 60 ps
+     - 120.8 ps, 69 pins
+   * - Power, full load / idle / partial load at TT
+     - 4.098 / 0.583 (14.2%, pass) / 2.068 mW (50.5%, fail)
+     - 4.941 / 1.434 (29.0%) / 2.930 mW (59.3%)
+   * - SRAMs, full / idle / partial, estimates on typical-only Liberty
+     - 27.26 / 25.03 / 26.07 mW
+     - the same
+   * - Hold buffers
+     - 7,582 at the tree stage, 146 at global route, 2,238 in the ECO
+     - 7,888, 1,093 and 1,896
+   * - Scan shift, eight chains
+     - pass
+     - pass
+   * - Four-state reset
+     - pass
+     - pass
+   * - Views read back
+     - VIEWS PASS
+     - VIEWS PASS
+
+Idle power meets its limit for the first time (14.2%), from the two
+changes of sections 1.1 and 1.2; partial load is at 50.5%. The `clk`
+skew grew from 177.1 to 245.4 ps at SS and the tree's own pin slew from
+120.8 to 203.2 ps: on the routed database before the ECO the symbol store's unit gate
+(ICGx2) drove 38.2 fF at 248 ps of slew at SS. Neither figure is a
+sign-off limit, and the register and SRAM clock pins meet 60 ps at TT;
+the port-register misses are the part of the spread that reaches the
+ports.
+
+3.5 Pictures
+------------
+
+runs/pass-7/units.png shows the units' cells on the final layout and
+runs/pass-7/layout.png the routed metal (`make unit-image`,
+`make gds-image`, on the final database that the sign-off judged).
+
+4. Next
+=======
+
+- The ECO with hold repair that keeps setup slack (commit fa17e7a)
+  through a sign-off; then the setup paths that remain, the symbol
+  store's second_slot fan-out first (-95.0 ps on the routed database,
+  a BUFx5 and two BUFx3 of 21 to 25 loads).
+- Partial load (50.5%): the delay chains behind the unit gates. Swapping
+  every chain to BUFx2 widened the spread after repair (section 1.1); a
+  delay cell of lower power than BUFx12f at the same delay, or shallower
+  gate levels so that less padding is needed, are the next candidates.
+- Port registers (11 of 540 at SS): the core reset synchronizer's stage2
+  113.7 ps late and the FFT input's entry_frame early at FF, not traced.
+- Clock gate sizing after the route: the symbol store's unit gate ICGx2
+  at 248 ps of slew drives the skew up.
+- Hold at FF at the SRAM write pins (-5.1 ps).
+- Grt-stage repair of the scan enables after setup repair, where the
+  gates are cloned (DR-39 at its source).

@@ -9,49 +9,45 @@ one flat ASAP7 macro with a 1.125 GHz core clock (889 ps), a 562.5 MHz
 AXI4-Lite register interface and eight single-port SRAMs, in an outline with a
 notch that holds the FFT.
 
-![Units, SRAMs, notch and pin edges of pass-6](runs/pass-6/units.png)
+![Units, SRAMs, notch and pin edges of pass-7](runs/pass-7/units.png)
 
-The block is **not signed off**. The latest full run is pass-6, one
+The block is **not signed off**. The latest full run is pass-7, one
 `make signoff` from a clean clone whose flow stages ran from commit
-79cb4fa and whose ECO and sign-off ran from commit 0fce742 on the branch
-`pass-6` (runs/pass-6.rst). Its sign-off verdict, on the routed database,
-since the ECO's guard rejected the ECO's result:
+74bf1e3 and whose ECO and sign-off ran from commit 3f68a66
+(runs/pass-7.rst). Its sign-off verdict, on the ECO's database:
 
-    SIGNOFF FAIL kerava_stbc (not signed off): 23 passed; failed: clocks; open: rtl, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL kerava_stbc (not signed off): 23 passed; failed: rtl, clocks; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The clock check failed on its clock pin slew row, which pass-5 had
-removed when it met; the row is back in `signoff/pending`. Release 1.0
-(commit 70b7c29, runs/release-1.0.rst) remains the release: its layout
-and views are the ones handed off, with SIGNOFF FAIL and 20 checks passed.
+The RTL check and the clock check failed only on their pending rows for
+the register check and the clock pin slew, which nothing fails under any
+more; both rows are removed from `signoff/pending`. Release 1.0 (commit
+70b7c29, runs/release-1.0.rst) remains the release: its layout and views
+are the ones handed off, with SIGNOFF FAIL and 20 checks passed.
 
-Closed or improved in pass-6, against pass-5: setup at SS from -121.5 ps
-on 78 endpoints (4.47 ns) to -36.2 ps on 37 (0.40 ns), with pass-5's worst
-paths, `fft_valid` to the FFT input's gate and `dm_ready` to the output
-stage's gates, met (the FFT input's gate split, DR-33, and hold repair
-that keeps setup slack, DR-34); `clk` skew at SS from 208.5 to 177.1 ps;
-23 sign-off checks passed (pass-5: 20).
+Closed or improved in pass-7, against pass-6: the RTL check passes (commit
+f3f8cf6 in a layout); the clock pin slew at TT is met; idle power is
+14.2% of full load (limit 15%; pass-6 29.0%), from swapping the delay
+chains that no clock gate stops to the delay cell (DR-37) and SLVT cells
+with setup slack to LVT at the final stage (DR-38, SLVT 24.7% to 8.4%);
+partial load 59.3% to 50.5%; slew from 197 pins to 9 at SS (the ECO's
+guard now weighs TNS, and small drivers of long nets get a stronger cell,
+DR-39); hold at FF -11.2 to -5.1 ps.
 
-Open, each in `signoff/pending` with its figure and cause: setup (-36.2
-ps), hold at FF (-11.2 ps, 24 endpoints), slew (197 pins at SS, the cloned
-skid gates' scan enables at 1.022 ns), clock pin slew at TT (78.4 ps at 10
-pins), port registers from the mean (54 of 540 at SS), the RTL check (44
-registers through one merged register, fixed in commit f3f8cf6 after
-pass-6's synthesis, not yet through a layout run), idle and partial-load
-power (29.0% and 59.3% of full load, worse than pass-5's 22.2% and 57.2%:
-the gate split's shallow branches are padded ahead of their gates, where
-the padding runs in idle). The run's last ECO reached setup TNS -128.8 ps
-and hold -3.0 ps with one path at -113.7 ps, and its guard, which read the
-worst slack alone, kept the routed database; the guard now also weighs TNS
-(commit f12e01a), not yet through a run.
+Open, each in `signoff/pending` with its figure and cause: setup (-99.1
+ps at SS on 81 endpoints, 3.27 ns in all, worse than pass-6's -36.2 ps:
+the ECO's hold repair, which had no setup margin, put four buffers on
+`dm_ready`; commit fa17e7a, after the run, gives it one), hold at FF (-5.1
+ps, 4 endpoints), slew (9 pins at SS), port registers from the mean (11
+of 540 at SS, 10 at FF), partial-load power (50.5%), the planned size and
+the main-bench mutant bar.
 
 The views are rebuilt from this checkout by `make views` (every flow stage
 before it runs as needed) and read back by `make views-check`;
-`make gds-image` draws the routed metal (runs/pass-6/layout.png). The
+`make gds-image` draws the routed metal (runs/pass-7/layout.png). The
 integration datasheet is doc/integration.rst, written for release 1.0.
 
-The repository's head differs from pass-6's layout by commits made after
-its synthesis or its ECO: the combine sequencer's tone-cycle count
-(f3f8cf6, RTL) and the ECO guard (f12e01a, flow).
+The repository's head differs from pass-7's layout by the ECO's hold
+repair setup margin (commit fa17e7a, flow) and records.
 
 ## RTL freeze
 
@@ -72,8 +68,8 @@ the framing and the ready flop, the skid entries' own gates on `clk` and a
 stream gate on the unit's registered flags (DR-33), with its failing gate
 enable of pass-5 as the reason. After pass-6's synthesis, commit f3f8cf6
 made the combine sequencer's tone-cycle count `chain_total` itself at one
-lane, for the RTL check; it passes the bench and the register check on its
-own synthesis and floorplan, and has not yet been through a layout run.
+lane, for the RTL check; it passes the bench, and the register check
+passes in pass-7's layout.
 The outline follows from the
 synthesized area at 53% utilization of the notched core, with a 1.6:1 die
 and a notch of 40% by 35% of it, and is set in `flow/config.mk`:
@@ -92,48 +88,48 @@ and a notch of 40% by 35% of it, and is set in `flow/config.mk`:
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
 Timing is at SS with 5% OCV and 27 ps of setup uncertainty. Sign-off
-figures are those of pass-6, the latest full run (`make signoff` from a
-clean clone, flow of commit 79cb4fa, ECO and sign-off of commit 0fce742;
-runs/pass-6.rst), on its routed database. Pass-5's figures are given
+figures are those of pass-7, the latest full run (`make signoff` from a
+clean clone, flow of commit 74bf1e3, ECO and sign-off of commit 3f68a66;
+runs/pass-7.rst), on the ECO's database. Pass-6's figures are given
 beside them.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, placed | within 5% of 889 ps (-44 ps) | WNS -60.8 ps after detailed placement, ideal clocks, the gain reciprocal to a symbol store SRAM's address (pass-5: -22.7 ps) | pass-6 |
-| Core clock, after the tree | 889 ps at SS | WNS -91.1 ps after repair, `fft_valid` to the skid entries' cloned gates (pass-5: -156.4 ps at the FFT input's gate) | pass-6 |
-| Core clock, global route | 889 ps at SS | WNS -37.7 ps after repair, the same gates, no overflow (pass-5: -111.5 ps) | pass-6 |
-| Core clock, routed and extracted | 889 ps at SS, TT and FF | setup -36.2 ps at SS (37 endpoints, 0.40 ns in all): the channel estimator's `stream_valid` to its unit gate, `fft_data` through the tree stage's hold buffers, the symbol store's `first_slot`; open (pass-5: -121.5 ps). The ECO's result, TNS -128.8 ps with one path at -113.7 ps, was rejected by its guard | pass-6 sign-off |
-| Output budgets | met | met | pass-6 sign-off |
-| Hold, routed and extracted | met at SS, TT and FF in both modes | met at SS and TT, -11.2 ps at FF on 24 endpoints in both modes, open (pass-5: -7.1 ps; the rejected ECO: -3.0 ps) | pass-6 sign-off |
-| Global-route overflow | none | 0 on M2 to M7 | pass-6 |
-| Routing and DRC | no violation | 0 router markers; DRC pass on the 114 windows drawn | pass-6 sign-off |
-| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | pass-6 sign-off |
-| RTL to netlist registers | every register equal | 44 of 10,086 not proved, all through the combine sequencer's `tone_cycles[3]`, which synthesis merged with `chain_total[3]`; pass-5's 8 are gone; the fix of commit f3f8cf6 passes the check on its own synthesis and floorplan, not yet in a layout run; open | pass-6 sign-off |
-| Gate-level simulation | every bench run passes | 24 of 24 | pass-6 sign-off |
-| Reset synchronizers | first stage feeds one flop | pass | pass-6 sign-off |
-| Static IR drop | at most 2% per rail | VDD 0.617%, VSS 0.530% | pass-6 sign-off |
-| Clock pin slew at TT | at most 60 ps | 78.4 ps at 10 of 9,875 pins, open (pass-5: 57.2 ps, met) | pass-6 sign-off |
-| Port registers from the mean clock arrival | at most 44.5 ps at every corner | `clk` 54 of 540 over at SS, worst a skid entry at 64.4 ps, 17 at TT (50.3 ps); FF and `aclk` met; open (pass-5: 10 at SS, 48.6 ps) | pass-6 sign-off |
-| Slew | at most 320 ps | 197 pins over at SS, 55 at TT, 44 at FF, worst 1.022 ns at the cloned skid gates' scan enables, which the rejected ECO repaired; open (pass-5: 97 at SS) | pass-6 sign-off |
+| Core clock, placed | within 5% of 889 ps (-44 ps) | WNS -64.5 ps after detailed placement, ideal clocks (pass-6: -60.8 ps) | pass-7 |
+| Core clock, after the tree | 889 ps at SS | WNS -14.4 ps after repair, `u_reset_sync_core/stage2` to `fft_ready` (pass-6: -91.1 ps) | pass-7 |
+| Core clock, global route | 889 ps at SS | WNS -26.1 ps after repair, `fft_data[91]` to a skid entry, no overflow (pass-6: -37.7 ps) | pass-7 |
+| Core clock, routed and extracted | 889 ps at SS, TT and FF | setup -99.1 ps at SS (81 endpoints, 3.27 ns in all): `dm_ready` to the output stage's gates through four hold buffers of the ECO; open (pass-6: -36.2 ps on 37 endpoints). The routed database before the ECO: -95.0 ps, TNS -1,430.1 ps | pass-7 sign-off |
+| Output budgets | met | met | pass-7 sign-off |
+| Hold, routed and extracted | met at SS, TT and FF in both modes | met at SS and TT, -5.1 ps at FF on 4 endpoints in both modes, at an SRAM's write-data pins; open (pass-6: -11.2 ps on 24) | pass-7 sign-off |
+| Global-route overflow | none | 0 on M2 to M7 | pass-7 |
+| Routing and DRC | no violation | 0 router markers; DRC pass on the 114 windows drawn | pass-7 sign-off |
+| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | pass-7 sign-off |
+| RTL to netlist registers | every register equal | pass; 18 of 31,042 compare points rest on 20,000 random cycles (the tool's note) (pass-6: 44 registers not proved) | pass-7 sign-off |
+| Gate-level simulation | every bench run passes | 24 of 24 | pass-7 sign-off |
+| Reset synchronizers | first stage feeds one flop | pass | pass-7 sign-off |
+| Static IR drop | at most 2% per rail | VDD 0.731%, VSS 0.593% | pass-7 sign-off |
+| Clock pin slew at TT | at most 60 ps | met at every register and SRAM clock pin (pass-6: 78.4 ps at 10 pins) | pass-7 sign-off |
+| Port registers from the mean clock arrival | at most 44.5 ps at every corner | `clk` 11 of 540 over at SS, worst the core reset synchronizer's stage2 at 113.7 ps, 11 at TT, 10 at FF; `aclk` met; open (pass-6: 54 at SS) | pass-7 sign-off |
+| Slew | at most 320 ps | 9 pins over at SS, 6 at TT, 5 at FF, worst 430 ps at a channel estimator input register; open (pass-6: 197 at SS) | pass-7 sign-off |
 | Lane cycles per pair (8 chains, 80 MHz) | at most 1,872 | 1,872 (one lane) | bench workload |
 | Phase latency after last pilot | at most 30 cycles | 27 | bench workload, back_to_back |
 | Last output after a pair's last tone | at most 2,250 cycles | 1,955 | bench workload |
-| Coverage, main bench | 90% of lines and branches | 92.8% lines, 94.7% branches | pass-6 sign-off |
-| Mutants, main bench alone | 85% at a release | 86.7% (26 of 30); 95.0% in control logic | pass-6 sign-off |
-| Placed cells | about 96,000 (spec 10, corrected) | 96,377 synthesized, 94,060 placed, 106,480 routed | pass-6 |
-| Utilization of the notched core | 53% at placement | 56.1% routed | pass-6 own figures |
-| SLVT share | at most 28% of cells | 24.7% | pass-6 own figures |
-| Gated flops | at least 90% (plan 98%) | 99.90% | pass-6 own figures |
-| Insertion delay and skew, `clk` | reported | SS 568.0 to 745.2 ps (skew 177.1), TT 427.8 to 550.7 (122.9), FF 350.5 to 444.9 (94.5) (pass-5 SS skew 208.5) | pass-6 own figures |
-| Insertion delay and skew, `aclk` | reported | SS 666.1 to 698.2 ps (32.2), TT 478.3 to 499.6 (21.3), FF 365.5 to 385.3 (19.8) | pass-6 own figures |
-| Hold buffers after the tree | at most 2,000 (spec 7) | 7,888 at the tree stage and 1,093 at global route, open (pass-5: 6,939 and 1,621) | pass-6 |
-| Standard-cell power, full load at TT | reported | 4.94 mW (32.20 mW with the SRAMs' Liberty figures, sign-off power run) | pass-6 |
-| Idle and partial-load power | at most 15% and 45% of full load | 1.434 mW (29.0%) and 2.930 mW (59.3%) of 4.941 mW, open (pass-5: 22.2% and 57.2%) | pass-6 power windows |
-| SRAM power at TT, full, idle and partial load | reported, estimate | 27.26, 25.03 and 26.07 mW on the typical-only Liberty | pass-6 power windows |
-| Scan shift, eight chains | every chain shifts | all eight pass on the final netlist (2,922 cycles) | pass-6 |
-| Four-state reset | no control output unknown after reset | pass | pass-6 (make xcheck) |
-| CI time | aim of 20 minutes | 14 minutes 37 s on a clean clone of f12e01a beside a 6-job run of the clock check, and 18 minutes 29 s on 4b51f19 at the lowest priority beside its layout run at 12 threads ("ci: 6 passed, 0 failed" both); the RTL of f12e01a synthesizes to 96,234 cells | CI |
-| Hand-off views | build and read back | VIEWS PASS (LEF, Liberty SS/TT/FF, netlist with 9,871 listed scan flops, GDS); model port slacks at SS -16.0 ps setup at `s_axi_awready` (+27.3 ps flat at sign-off) and 164.8 ps hold | pass-6 |
+| Coverage, main bench | 90% of lines and branches | 92.8% lines, 94.7% branches | pass-7 sign-off |
+| Mutants, main bench alone | 85% at a release | 86.7% (26 of 30) | pass-7 sign-off |
+| Placed cells | about 96,000 (spec 10, corrected) | 96,234 synthesized, 108,854 after the ECO | pass-7 |
+| Utilization of the notched core | 53% at placement | 56.6% after the ECO | pass-7 own figures |
+| SLVT share | at most 28% of cells | 8.4% after the final stage's leakage step (24.1% before it) | pass-7 own figures |
+| Gated flops | at least 90% (plan 98%) | 99.90% | pass-7 own figures |
+| Insertion delay and skew, `clk` | reported | SS 501.5 to 746.9 ps (skew 245.4), TT 367.1 to 541.4 (174.2), FF 290.3 to 438.1 (147.8) (pass-6 SS skew 177.1) | pass-7 own figures |
+| Insertion delay and skew, `aclk` | reported | SS 602.9 to 622.1 ps (19.2), TT 417.9 to 439.8 (21.8), FF 312.4 to 336.5 (24.1) | pass-7 own figures |
+| Hold buffers after the tree | at most 2,000 (spec 7) | 7,582 at the tree stage, 146 at global route, 2,238 in the ECO; open (pass-6: 7,888, 1,093, 1,896) | pass-7 |
+| Standard-cell power, full load at TT | reported | 4.10 mW (31.35 mW with the SRAMs' Liberty figures, sign-off power run) | pass-7 |
+| Idle and partial-load power | at most 15% and 45% of full load | 0.583 mW (14.2%, met) and 2.068 mW (50.5%, open) of 4.098 mW (pass-6: 29.0% and 59.3%) | pass-7 power windows |
+| SRAM power at TT, full, idle and partial load | reported, estimate | 27.26, 25.03 and 26.07 mW on the typical-only Liberty | pass-7 power windows |
+| Scan shift, eight chains | every chain shifts | all eight pass on the final netlist | pass-7 |
+| Four-state reset | no control output unknown after reset | pass | pass-7 (make xcheck) |
+| CI time | aim of 20 minutes | 19 minutes 41 s on a clean clone of ffb85f6 at the lowest priority beside pass-7's ECO at 12 threads ("ci: 6 passed, 0 failed") | CI |
+| Hand-off views | build and read back | VIEWS PASS (LEF, Liberty SS/TT/FF, netlist, GDS) | pass-7 |
 
 The design is one flat macro, so timing across a hierarchy of hardened
 blocks does not apply.
