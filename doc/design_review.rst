@@ -378,8 +378,11 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
      - Moderate
      - Hold repair at the tree stage and on the global route keeps 40 ps
        of setup slack on the paths it delays (flow/config.mk,
-       HOLD_SETUP_MARGIN_PS), so its buffers go where setup has room
-     - Pass-6's layout run (runs/pass-6.rst)
+       HOLD_SETUP_MARGIN_PS), so its buffers go where setup has room; the
+       ECO's hold repair too since commit fa17e7a, after pass-7's first
+       ECO put four buffers (216 ps) on the same trunk without it
+     - Pass-6's layout run (runs/pass-6.rst); pass-7's two ECOs and their
+       sign-offs (runs/pass-7.rst, sections 3.3, 3.6 and 3.7)
    * - DR-35
      - Port-fed clock gates stood away from their enable logic: the placer
        put the FFT input's control and its gates with the root gate at x 27

@@ -8,8 +8,8 @@ Run table
 
 Every run that decided something is listed below, with its record.
 runs/signoff.csv is written by the sign-off command (`signoff run
-signoff/kerava_stbc.toml --record`), last by the sign-off run of
-pass-7. Timing is
+signoff/kerava_stbc.toml --record`), last by pass-7's sign-off on its
+second ECO. Timing is
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup
 uncertainty, from the placed database with estimated parasitics and ideal
 clocks unless the stage says otherwise. Area is standard-cell area without
@@ -548,4 +548,22 @@ macros.
      - 0
      - 0
      - 14,526
+     - pass-7.rst
+   * - pass-7
+     - ECO of commit fa17e7a (hold repair with setup margin) on pass-7's routed database, scratch folder, 6 threads, extracted
+     - -41.1
+     - -153
+     - +13.5 SS, -9.1 FF
+     - 
+     - 0
+     - 14,525
+     - pass-7.rst
+   * - pass-7
+     - Final stage, views and sign-off of commit af82124 on the second ECO's database; SIGNOFF OPEN, 24 passed
+     - -49.2 (sign-off)
+     - -235 (sign-off, 13 endpoints)
+     - func -9.1 FF, shift -9.1 FF (sign-off)
+     - 0
+     - 0
+     - 14,525
      - pass-7.rst

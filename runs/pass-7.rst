@@ -184,7 +184,11 @@ ECO's start (21:38) and started again in the same folder with
    make signoff NUM_CORES=12 SIGNOFF_ARGS=--record
 
 so that the sign-off wrote runs/signoff.csv and the ECO and final stage
-got their new settings from the make; it went on from the ECO. Synthesis
+got their new settings from the make; it went on from the ECO. After the
+second ECO (section 3.6), the clone was brought to commit af82124, the
+second ECO's database and extracted wires were put in as the ECO's
+result, and `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` ran again
+at 23:38 from the final stage (section 3.7). Synthesis
 to routing ran from the files of commit 74bf1e3, the ECO and all after it
 from those of commit 3f68a66. The ECO's hold repair there had no setup
 margin; commit fa17e7a, made after the ECO had run, adds it (section 3.3).
@@ -241,8 +245,8 @@ FF for hold), with the tree's clocks from the tree stage on.
 The tree's spread after repair was 203.4 ps at SS (501.1 to 704.4 ps,
 mean 560.6 ps; pass-6 mean 640.0 ps at the gate balancing).
 
-3.2 Sign-off
-------------
+3.2 Sign-off on the first ECO
+-----------------------------
 
 .. code-block:: text
 
@@ -289,7 +293,7 @@ database in a scratch folder at 6 threads, inserted 2,020 hold buffers
 3.4 Own scripts
 ---------------
 
-.. list-table:: Own figures of pass-7 (final database)
+.. list-table:: Own figures of pass-7's first ECO (final database)
    :header-rows: 1
 
    * - Figure
@@ -348,15 +352,77 @@ ports.
 
 runs/pass-7/units.png shows the units' cells on the final layout and
 runs/pass-7/layout.png the routed metal (`make unit-image`,
-`make gds-image`, on the final database that the sign-off judged).
+`make gds-image`, on the final database of the second ECO, section 3.7).
+
+3.6 The second ECO
+------------------
+
+The ECO of commit fa17e7a ran on pass-7's routed database and extracted
+wires in a scratch folder (the repository's files, `make` with the
+stage's settings, 6 threads against the pass's 12, so it repeats at 6
+threads only), 22:30 to 23:38 UTC:
+
+.. code-block:: text
+
+   ECO: 533 drivers of long nets upsized on the routed wires
+   ECO: 2 enable copies
+   ECO: 13 hold buffers removed from paths that miss setup
+   [INFO RSZ-0032] Inserted 2020 hold buffers.
+   [INFO RSZ-0032] Inserted 11 hold buffers.
+   ECO: 17 drivers of long nets upsized after the repairs
+   ECO figures: setup -95.0 to -41.1 (TNS -1430.1 to -152.8), hold -11.3 to -9.1, clock pin slew 61.7 to 62.7
+   Router violations  0 after the ECO's detailed routing
+
+Against the first ECO (-84.4 ps, TNS -2,211.7 ps, hold -5.1 ps at FF):
+setup 43.3 ps better and TNS down by 93%, hold at FF 4.0 ps worse (the
+symbol store's stream_data[50] to an SRAM write pin, -9.1 ps, both
+ECOs' worst). The worst setup paths are the symbol store's second_slot[0]
+fan-out (-41.1 ps) and `dm_ready` to two other output stage gates (-34.2
+and -30.0 ps). Its database was put in pass-7's folder as the ECO's
+result (the make then counted the ECO done) and the final stage, the
+views and the sign-off ran again from commit af82124 (section 3.7).
+
+3.7 Sign-off on the second ECO
+------------------------------
+
+.. code-block:: text
+
+   SIGNOFF OPEN kerava_stbc (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   fail setup/func/SS: -0.049231 ns (at least 0), dm_ready to u_output_stage/_63502_/ENA; 13 of 20849 endpoints miss, by 0.2354 ns in all
+   fail hold/func/FF: -0.009066 ns (at least 0), u_symbol_store/stream_data[50]_reg/QN to u_symbol_store/g_slot[2].u_wide/u_macro/wd_in[50]; 4 of 20845 endpoints miss, by 0.01462 ns in all
+   fail slew/func/SS: 13 pins over; worst u_channel_estimator/stream_data[59]_reg/D 0.4292 ns (at most 0.32), u_symbol_store/wire7127/A 0.4266 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.11395 ns (at most 0.04445), u_reset_sync_core/stage2_reg/CLK at 0.6649, mean 0.5509; 11 of 540 port registers over
+
+No check fails; 24 passed (the most of any run) and three are open on
+their pending rows, written again with these figures. Against the first
+ECO's sign-off: setup -99.1 to -49.2 ps, 81 to 13 endpoints, 3.27 to
+0.235 ns in all; hold at FF -5.1 to -9.1 ps (4 endpoints both); slew at
+SS 9 to 13 pins; port registers the same. The final stage swapped 16,757
+cells to LVT (SLVT 24.1% to 8.7%, setup -41.1 to -41.0 ps, TNS -152.8 to
+-149.1 ps in the flow's report). Passed: design, size, placement,
+structure, grid, LVS, crossings, parasitics, corners, equivalence,
+coverage (92.8% lines, 94.7% branches), constrained, exceptions, SDC,
+bench (16 of 16), routing, macros, gate-level simulation (24 of 24),
+power, RTL (7 of 7), IR (VDD 0.732%, VSS 0.593%), DRC, mutants (main
+bench alone 26 of 30, 86.7%) and goals.
+
+Own figures on this database: SLVT 8.7%, gated flops 99.90%, utilization
+56.6%; `clk` SS 501.7 to 747.6 ps (skew 246.0), TT 367.4 to 546.1
+(178.7), FF 290.6 to 442.3 (151.6); `aclk` skew 20.0 / 22.4 / 24.5 ps;
+power full load 4.103 mW, idle 0.587 mW (14.3%, pass), partial load
+2.073 mW (50.5%, fail); hold buffers 7,582 at the tree stage, 146 at
+global route, 2,031 in the ECO; scan shift through eight chains, the
+four-state reset check and the views read-back pass. The pictures of
+runs/pass-7/ are of this final database.
 
 4. Next
 =======
 
-- The ECO with hold repair that keeps setup slack (commit fa17e7a)
-  through a sign-off; then the setup paths that remain, the symbol
-  store's second_slot fan-out first (-95.0 ps on the routed database,
-  a BUFx5 and two BUFx3 of 21 to 25 loads).
+- A clean run of commit af82124 or later at 12 threads, so that the
+  second ECO's result repeats at the pass's thread count; then the setup
+  paths that remain: `dm_ready` to the output stage's gates (-49.2 ps)
+  and the symbol store's second_slot fan-out (-41.1 ps in the flow's
+  report, a BUFx5 and two BUFx3 of 21 to 25 loads).
 - Partial load (50.5%): the delay chains behind the unit gates. Swapping
   every chain to BUFx2 widened the spread after repair (section 1.1); a
   delay cell of lower power than BUFx12f at the same delay, or shallower
