@@ -55,7 +55,10 @@ set hold0 [sta::worst_slack -min]
 
 set report [open $reports/detours.txt a]
 puts $report "Slew misses before: $count"
-set buffers [fix_detours $block $::env(ECO_DETOUR_RATIO) $report]
+if {[catch {fix_detours $block $::env(ECO_DETOUR_RATIO) $report} buffers]} {
+    close $report
+    keep_eco "detailed routing stopped ([lindex [split $buffers \n] 0])"
+}
 close $report
 if {!$buffers} {
     keep_eco "no detoured net among the slew misses"
