@@ -8,8 +8,10 @@
 # buffers, router 0 violations, slew misses at SS 22 to 4 (worst 621 to
 # 393 ps; the four left had routes of 1.6 to 1.9 times their pin box),
 # setup -26.6 to -26.4 ps, hold at FF -6.7 to -6.8 ps. The result stands
-# if hold is no worse and setup at SS no more than 5 ps worse; otherwise
-# the ECO's database goes on unchanged.
+# if hold is no worse, setup at SS no more than 5 ps worse and the router
+# leaves no more violations than the ECO's; otherwise the ECO's database
+# goes on unchanged. Pass-9's guard had no router figure and took a full
+# route with 210 violations.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
@@ -51,6 +53,16 @@ if {!$::env(ECO_DETOUR_BUFFERS) || $count == 0} {
     keep_eco "$count slew misses, nothing to do"
 }
 set setup0 [sta::worst_slack -max -corner slow]
+# The ECO's router violations, from its report
+set drvs0 ""
+if {[file exists $reports/eco_route.txt]} {
+    set handle [open $reports/eco_route.txt]
+    regexp {Router violations +([0-9]+)} [read $handle] -> drvs0
+    close $handle
+}
+if {$drvs0 eq ""} {
+    keep_eco "the ECO's router violations are not in its report"
+}
 set hold0 [sta::worst_slack -min]
 
 set report [open $reports/detours.txt a]
@@ -68,12 +80,13 @@ routed_timing 8_detours $reports/detours_timing.txt "Detour buffers, extracted"
 set setup1 [sta::worst_slack -max -corner slow]
 set hold1 [sta::worst_slack -min]
 set count1 [sta::max_slew_violation_count]
-set verdict [format "%d buffers, slew misses %d to %d, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
-    $buffers $count $count1 $setup0 $setup1 $hold0 $hold1]
+set drvs1 [detailed_route_num_drvs]
+set verdict [format "%d buffers, slew misses %d to %d, setup %.1f to %.1f ps, hold %.1f to %.1f ps, router violations %d to %d" \
+    $buffers $count $count1 $setup0 $setup1 $hold0 $hold1 $drvs0 $drvs1]
 set report [open $reports/detours.txt a]
 puts $report "Detours: $verdict"
 close $report
 puts "Detours: $verdict"
-if {$hold1 < $hold0 || $setup1 < $setup0 - 5.0 || $count1 > $count} {
+if {$hold1 < $hold0 || $setup1 < $setup0 - 5.0 || $count1 > $count || $drvs1 > $drvs0} {
     keep_eco "the result is worse ($verdict)"
 }

@@ -281,34 +281,17 @@ proc fix_detours {block ratio report} {
     }
     place_fill
     global_connect
-    # Pass-9's detour stage stopped in the route of the touched nets with
-    # DRT-1231 on a scan enable pin 73 um from the nearest new buffer
+    # The route of the touched nets stopped twice in pass-9 with DRT-1231
+    # on a scan enable pin 73 um from the nearest new buffer
     # (u_fft_input/entry_data[0][49]_reg/SE), as pass-2 and pass-3's ECOs
-    # did before the ECO routed every wire again. The same full route is
-    # the fallback here.
-    if {[catch {
-        detailed_route \
-            -output_drc $::reports/eco_detours_drc.rpt \
-            -droute_end_iter $::env(ROUTE_END_ITER) \
-            -verbose 1
-    } message]} {
-        set first [lindex [split $message \n] 0]
-        puts $report "Route of the touched nets stopped ($first); every signal and clock wire routed again"
-        puts "Detours: route of the touched nets stopped ($first); every signal and clock wire routed again"
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        detailed_route \
-            -output_drc $::reports/eco_detours_drc.rpt \
-            -droute_end_iter $::env(ROUTE_END_ITER) \
-            -verbose 1
-    }
+    # did. Every wire routed again in the same session as the fallback
+    # left 210 router violations after 24 iterations, where the ECO's own
+    # full route had left 6 (runs/pass-9.rst, section 2), so a stop is
+    # passed up and the ECO's database stands.
+    detailed_route \
+        -output_drc $::reports/eco_detours_drc.rpt \
+        -droute_end_iter $::env(ROUTE_END_ITER) \
+        -verbose 1
     puts $report [format "Router violations  %d after the detour buffers' route" [detailed_route_num_drvs]]
     return [llength $new]
 }
