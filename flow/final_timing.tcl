@@ -58,7 +58,8 @@ proc instance_hold_slack {inst} {
 # The standard cells on the worst path to each endpoint under a slack,
 # from report_checks' text (walking paths with find_timing_paths crashed
 # OpenROAD 26Q2 on pass-6's routed database, flow/hold_trim.tcl). Clock
-# network cells are left out. A report that lists no path while the
+# network cells are left out, but for a clock gate at the end of a setup
+# path. A report that lists no path while the
 # design has one under the slack is an error.
 proc path_cells {delay slack_max clock_cells scratch} {
     if {$delay eq "max"} {
@@ -79,7 +80,15 @@ proc path_cells {delay slack_max clock_cells scratch} {
         if {[string match "Startpoint:*" $line]} {
             incr paths
         } elseif {[regexp {^\s*-?[0-9.]+\s+-?[0-9.]+\s+[\^v]\s+(\S+)/(\w+)\s+\(([A-Za-z0-9_]+)\)} $line -> inst pin master]} {
-            if {[flavour_of $master] eq "" || [dict exists $clock_cells $inst]} {
+            if {[flavour_of $master] eq ""} {
+                continue
+            }
+            # A clock gate stays out, except on a setup path that ends at
+            # its enable: pass-9's flavour step stopped at -8.3 ps on the
+            # symbol store's unit gate enable, every data cell of the path
+            # SLVT and the gate LVT (53.6 ps of setup time at SS)
+            if {[dict exists $clock_cells $inst] &&
+                !($delay eq "max" && $pin eq "ENA" && [string match ICG* $master])} {
                 continue
             }
             dict set cells $inst 1
