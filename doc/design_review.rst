@@ -516,3 +516,25 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
      - Global route and detour-stage trials on pass-8's databases
        (runs/pass-9.rst, section 1.3); pass-9's routing, detour stage and
        sign-off
+   * - DR-46
+     - The detour stage's route of the touched nets stopped with DRT-1231
+       on an untouched scan enable pin 73 um from the nearest new buffer,
+       and every wire routed again in the same session left 210 router
+       violations (the ECO's own full route left 6); the stage's guard
+       read timing and slew but no router figure and took that database
+     - Serious
+     - A stop in the detour stage's route leaves the ECO's database
+       standing, and the guard also requires no more router violations
+       than the ECO's report gives (flow/detour.tcl, flow/detours.tcl)
+     - Pass-9's first run and its second run from the detour stage
+       (runs/pass-9.rst, sections 2 and 3)
+   * - DR-47
+     - The final stage's flavour step left clock gates out, and pass-9's
+       step stopped at -8.3 ps on the symbol store's unit gate enable
+       with every data cell of the path SLVT and the gate LVT (53.6 ps of
+       setup time at SS)
+     - Minor
+     - A clock gate at the end of a setup path under the margin takes a
+       faster flavour with the path's cells (flow/final_timing.tcl)
+     - Flavour-step trial on pass-9's first final database (-7.7 to
+       -0.3 ps); pass-9's second run (runs/pass-9.rst, section 3)

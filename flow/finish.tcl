@@ -24,8 +24,18 @@ foreach {name default} {LEAKAGE_RECOVERY 1 LEAKAGE_RECOVERY_LVT 1 LEAKAGE_FIRST_
 }
 if {$::env(LEAKAGE_RECOVERY) || $::env(FINAL_FLAVOUR_TIMING)} {
     set ::clock_tree_built 1
-    read_constraints $::env(FLOW_SDC)
+    # The port budgets count from the register nearest the mean clock
+    # arrival, which the SDC picks when it is read (at_mean_arrival), so
+    # the extracted wires come first, as in the sign-off's timing run.
+    # On pass-9's final database (scratch runs), the SDC read first took
+    # u_pilot_tracker/weights[154]_reg and the FFT input paths read
+    # -23.1 ps; read after the wires it took
+    # u_output_stage/turn[2][48]_reg and they read -9.6 ps; the sign-off
+    # took u_channel_estimator/stream_data[187]_reg and read -7.4 ps. The
+    # final stage, with the SDC read first, had its worst path at -4.4 ps
+    # and the FFT input paths above its margin, and left them.
     read_routed_parasitics $results/8_detours.spef
+    read_constraints $::env(FLOW_SDC)
     report_stage_timing $reports/final_before_leakage.txt "Final, before leakage recovery"
 }
 if {$::env(LEAKAGE_RECOVERY)} {
