@@ -21,8 +21,11 @@ load_stage 8_eco.odb
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
+# The extracted wires before the SDC, whose port budgets take the
+# register nearest the mean clock arrival when it is read (as in the
+# final stage and the sign-off; runs/pass-9.rst, section 3.2)
 read_routed_parasitics $results/8_eco.spef
+read_constraints $::env(FLOW_SDC)
 
 # A make started before the settings existed does not pass them, and the
 # stage then takes their defaults.

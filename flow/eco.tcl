@@ -25,8 +25,11 @@ set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) $::env(GRT_UPPE
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
+# The extracted wires before the SDC, whose port budgets take the
+# register nearest the mean clock arrival when it is read (as in the
+# final stage and the sign-off; runs/pass-9.rst, section 3.2)
 read_routed_parasitics $results/7_route.spef
+read_constraints $::env(FLOW_SDC)
 report_stage_timing $reports/eco_before.txt "ECO, before repair"
 
 # Worst setup at SS, worst hold over the corners, and worst slew at a
