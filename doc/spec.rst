@@ -1199,3 +1199,18 @@ took idle from 29.0% to 24.6% and partial load from 59.3% to 57.5% of full
 load (runs/pass-7.rst, section 1.2). At partial load the delay chains
 behind the unit gates, which stay open for most of the window, drew 1.103
 of 2.670 mW after the step.
+
+Pass-8 took partial load to 49.7% and idle to 13.3% of full load
+(runs/pass-8.rst). Pass-9 moved every delay chain to the delay cell with
+a fresh estimate (section 7, DR-43) and runs the leakage step a second
+time from LVT to RVT after the last setup misses are met
+(flow/finish.tcl, DR-44). Its sign-off power windows (pass-9 run 3,
+runs/pass-9.rst, section 3.4) gave 3.704 mW at full load, 0.520 mW idle
+(14.0%, met) and 1.767 mW at partial load (47.7%, limit 45%, open). The
+clock cells draw 0.769 mW at partial load, 80% of their full-load power,
+since the branches above the fine gates stay open through a 40 MHz
+packet as through an 80 MHz one; the 265 delay buffers that remain draw
+0.328 mW there, and without them the ratio would be 43.3%. The clock
+cells leak 0.006 mW, so threshold flavours are not the lever: less
+padding (a lower mean arrival, so that the FFT input's port registers
+need fewer delay cells) or gates above the branch buffers are.

@@ -8,7 +8,7 @@ Run table
 
 Every run that decided something is listed below, with its record.
 runs/signoff.csv is written by the sign-off command (`signoff run
-signoff/kerava_stbc.toml --record`), last by pass-8's sign-off. Timing is
+signoff/kerava_stbc.toml --record`), last by pass-9 run 3's sign-off. Timing is
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup
 uncertainty, from the placed database with estimated parasitics and ideal
 clocks unless the stage says otherwise. Area is standard-cell area without
@@ -647,3 +647,93 @@ macros.
      - 0
      - 14,537
      - pass-8.rst
+   * - pass-9
+     - Tree trials on pass-8's placement: every delay chain to the delay cell with a fresh estimate (scratch, 4 and 7 threads)
+     - -31.0 (7 threads)
+     - 
+     - -2.3 SS, +0.1 FF
+     - 
+     - 
+     - 
+     - pass-9.rst
+   * - pass-9
+     - Leakage step from LVT to RVT on pass-8's ECO database (scratch, 4 threads)
+     - +15.3 to +4.5, +15.3 after the flavour step
+     - 0
+     - +5.4
+     - 
+     - 
+     - 
+     - pass-9.rst
+   * - pass-9
+     - Global route with M5 to M7 at 5% reduction, and detour buffers, on pass-8's databases (scratch, 3 and 4 threads)
+     - -26.6 to -26.4 (detour buffers)
+     - 
+     - -6.7 to -6.8 FF
+     - 0
+     - 0 (detour buffers' route)
+     - 
+     - pass-9.rst
+   * - pass-9
+     - Tree stage, 12 threads (commit 4d110ee)
+     - -31.0
+     - -31
+     - -2.3 SS, +0.1 FF
+     - 
+     - 
+     - 14,071
+     - pass-9.rst
+   * - pass-9
+     - Global route and repair (commit 31959f2)
+     - -19.1
+     - -49
+     - +5.7 SS, -6.5 FF
+     - 0
+     - 
+     - 14,288
+     - pass-9.rst
+   * - pass-9
+     - Detailed route, extracted
+     - -75.0
+     - -625
+     - -12.2 FF
+     - 
+     - 0
+     - 14,288
+     - pass-9.rst
+   * - pass-9
+     - ECO, extracted
+     - -55.5
+     - -882
+     - +3.4 SS, -1.3 FF
+     - 
+     - 6
+     - 14,487
+     - pass-9.rst
+   * - pass-9 run 1
+     - Detour stage (commit 2580d6d): route of the touched nets stopped with DRT-1231, every wire routed again (210 violations, taken by the guard); final stage and sign-off: SIGNOFF FAIL, 23 passed
+     - -12.2 (sign-off, 11 endpoints)
+     - -54 (sign-off)
+     - +9.4 FF (final stage)
+     - 
+     - 210 in the router; 3 markers and 1 short in the sign-off
+     - 14,488
+     - pass-9.rst
+   * - pass-9 run 2
+     - Detour stage (commit 8b11ea6): stopped, ECO database stands; final stage (commit 1a8b66f) and sign-off: SIGNOFF FAIL, 23 passed
+     - -7.4 (sign-off, 8 endpoints at the FFT inputs)
+     - -29 (sign-off)
+     - +4.8 (sign-off)
+     - 
+     - 6
+     - 14,487
+     - pass-9.rst
+   * - pass-9 run 3
+     - Final stage (commit a05ef82, wires read before the SDC) on run 2's detour database, views and sign-off: SIGNOFF FAIL, 23 passed; with the new pending rows SIGNOFF PARTIAL, routing, LVS, slack and electrical open
+     - -4.4 (sign-off, 1 endpoint)
+     - -4 (sign-off)
+     - +4.8 (sign-off)
+     - 0
+     - 6
+     - 14,487
+     - pass-9.rst

@@ -9,48 +9,46 @@ one flat ASAP7 macro with a 1.125 GHz core clock (889 ps), a 562.5 MHz
 AXI4-Lite register interface and eight single-port SRAMs, in an outline with a
 notch that holds the FFT.
 
-![Units, SRAMs, notch and pin edges of pass-8](runs/pass-8/units.png)
+![Units, SRAMs, notch and pin edges of pass-9](runs/pass-9/units.png)
 
-The block is **not signed off**. The latest full run is pass-8, one
-`make signoff` from a clean clone at 12 threads (runs/pass-8.rst): its
-synthesis to detailed placement ran from commit 0c9bd13, the tree stage
-to the routing from commit 0100df9, the ECO and everything after it from
-commit 18dc226. Its sign-off's verdict:
+The block is **not signed off**. The latest full run is pass-9
+(runs/pass-9.rst): one `make signoff` at 12 threads on pass-8's detailed
+placement, rebuilt from the tree stage with the flow of commits 4d110ee
+and 31959f2 up to the ECO; it ended in three runs from the detour stage,
+the last (run 3) with the final stage and everything after it from
+commit a05ef82. Its sign-off's verdict:
 
-    SIGNOFF FAIL kerava_stbc (not signed off): 24 passed; failed: slack, clocks; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL kerava_stbc (not signed off): 23 passed; failed: routing, lvs, slack; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The two failed checks failed only on the pending rows of setup, hold and
-the port registers, which that run met and which are now removed
-(commit 7f61260); with them removed, `signoff run --only slack,clocks,electrical` on the same layout gives slack PASS, clocks PASS and electrical OPEN on its row (SIGNOFF PARTIAL, since it ran three checks). Release 1.0 (commit 70b7c29,
-runs/release-1.0.rst) remains the release: its layout and views are the
-ones handed off, with SIGNOFF FAIL and 20 checks passed.
+Setup misses by 4.4 ps at one endpoint (the channel estimator's
+wide_write register to the symbol store's unit gate enable), and the
+ECO's full route left 6 router markers at the third slot's east edge and
+at one cell, 2 of them shorts, which fail routing and LVS; pass-8 had met
+setup (+15.3 ps) and had no marker. Slew is open on 25 pins at SS. Each
+is listed in `signoff/pending` with its figure, cause and attempts, and
+release 1.0 (commit 70b7c29, runs/release-1.0.rst) remains the release.
 
-Closed in pass-8, against pass-7: setup is met at every corner (+15.3 ps
-at SS; pass-7 -49.2 ps on 13 endpoints), hold at every corner in both
-modes (+2.3 ps; pass-7 -9.1 ps at FF), and every port register lies
-within 44.5 ps of the mean clock arrival at SS, TT and FF (pass-7 11 of
-540 over at SS). The causes: leaves with a dummy load of the tree
-builder were never balanced, so the core reset synchronizer's leaf lay
-114 ps late (DR-41; clk's spread after the refinement 210.4 to 104.3 ps
-at SS); and the misses that the ECO's full route gives back now go at
-the final stage by threshold flavour alone, on the exact extracted wires
-(DR-40, 248 cells). Idle power is 13.3% of full load (pass-7 14.3%),
-partial load 49.7% (50.5%), SLVT 7.5%.
-
-Open, each in `signoff/pending` with its figure and cause: slew (22 pins
-at SS, worst 621 ps, at the far ends of long nets that the ECO's full
-route lays again; pass-7 13 pins), partial-load power (49.7% of full
-load, limit 45%; the builder's delay buffers draw 0.583 of its 2.012 mW),
-the planned size and the main-bench mutant bar. The ECO's estimate of
-new nets (DR-42) stopped pass-8's first ECO with GRT-0703 and is off.
+Pass-9 against pass-8: partial-load power 49.7% to 47.7% of full load
+(limit 45%; the builder's delay chains on the delay cell with a fresh
+estimate, DR-43, and LVT cells with slack to RVT, DR-44), idle 13.3% to
+14.0% (met), SLVT 7.9%, `clk` skew at SS 228.7 to 149.3 ps, hold +4.8 ps.
+Found and fixed on the way: the final stage read the SDC before the
+extracted wires and so took another port-budget reference than the
+sign-off (run 2's FFT input paths at -7.4 ps, which its final stage did
+not see); the detour stage's guard read no router figure (DR-46); clock
+gates were left out of the final flavour step (DR-47). Open beyond the
+pending rows: a routed database of this pass, once reloaded, cannot be
+routed again (DRT-1231 with no change made), which blocks the detour
+stage and any routing ECO after the ECO stage.
 
 The views are rebuilt from this checkout by `make views` (every flow stage
 before it runs as needed) and read back by `make views-check`;
-`make gds-image` draws the routed metal (runs/pass-8/layout.png). The
+`make gds-image` draws the routed metal (runs/pass-9/layout.png). The
 integration datasheet is doc/integration.rst, written for release 1.0.
 
-The repository's head holds the flow of pass-8 (commit 18dc226) and its
-records.
+The repository's head holds the flow of pass-9 run 3 (commit a05ef82)
+and one change not yet run in a pass: the ECO and detour stages read the
+extracted wires before the SDC as the final stage does (commit 0215f7c).
 
 ## RTL freeze
 
@@ -91,47 +89,48 @@ and a notch of 40% by 35% of it, and is set in `flow/config.mk`:
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
 Timing is at SS with 5% OCV and 27 ps of setup uncertainty. Sign-off
-figures are those of pass-8, the latest full run (`make signoff` from a
-clean clone at 12 threads, flow of commits 0100df9 and 18dc226;
-runs/pass-8.rst). Pass-7's figures are given beside them.
+figures are those of pass-9 run 3, the latest full run (`make signoff`
+at 12 threads; tree stage to ECO from commits 4d110ee and 31959f2, the
+final stage and after from commit a05ef82; runs/pass-9.rst). Pass-8's
+figures are given beside them.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, placed | within 5% of 889 ps (-44 ps) | WNS -64.5 ps after detailed placement, ideal clocks (pass-7: the same) | pass-8 |
-| Core clock, after the tree | 889 ps at SS | WNS -13.1 ps after repair (pass-7: -14.4 ps) | pass-8 |
-| Core clock, global route | 889 ps at SS | WNS -35.4 ps after repair, no overflow (pass-7: -26.1 ps) | pass-8 |
-| Core clock, routed and extracted | 889 ps at SS, TT and FF | met: +15.3 ps at SS (the channel estimator's wide_data to power), +121.5 ps at TT, +172.0 ps at FF (pass-7: -49.2 ps at SS on 13 endpoints). The routed database before the ECO: -78.5 ps, TNS -913.5 ps; after the ECO's route -26.6 ps, met after the final stage's flavour step | pass-8 sign-off |
-| Output budgets | met | met | pass-8 sign-off |
-| Hold, routed and extracted | met at SS, TT and FF in both modes | met: +2.3 ps at SS and FF, +7.4 ps at TT, both modes (pass-7: -9.1 ps at FF) | pass-8 sign-off |
-| Global-route overflow | none | 0 on M2 to M7 | pass-8 |
-| Routing and DRC | no violation | 0 router markers; DRC pass on the 114 windows drawn | pass-8 sign-off |
-| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | pass-8 sign-off |
-| RTL to netlist registers | every register equal | pass; 18 of 31,042 compare points rest on 20,000 random cycles (the tool's note) | pass-8 sign-off |
-| Gate-level simulation | every bench run passes | 24 of 24 | pass-8 sign-off |
-| Reset synchronizers | first stage feeds one flop | pass | pass-8 sign-off |
-| Static IR drop | at most 2% per rail | VDD 0.724%, VSS 0.588% | pass-8 sign-off |
-| Clock pin slew at TT | at most 60 ps | met at every register and SRAM clock pin, 50.3 ps at most | pass-8 sign-off |
-| Port registers from the mean clock arrival | at most 44.5 ps at every corner | met: `clk` 35.3 ps at SS, 28.5 ps at TT, 34.8 ps at FF at most, 0 of 540 over; `aclk` 7.2, 11.6 and 15.2 ps (pass-7: 11 of 540 over at SS, 114.0 ps) | pass-8 sign-off |
-| Slew | at most 320 ps | 22 pins over at SS, 15 at TT, 13 at FF, worst 621 ps at a symbol store hold buffer's input; open (pass-7: 13 at SS) | pass-8 sign-off |
+| Core clock, placed | within 5% of 889 ps (-44 ps) | WNS -64.5 ps after detailed placement, ideal clocks (pass-8's placement, reused) | pass-8 |
+| Core clock, after the tree | 889 ps at SS | WNS -31.0 ps after repair (pass-8: -13.1 ps) | pass-9 |
+| Core clock, global route | 889 ps at SS | WNS -19.1 ps after repair, no overflow (pass-8: -35.4 ps) | pass-9 |
+| Core clock, routed and extracted | 889 ps at SS, TT and FF | -4.4 ps at SS on one endpoint (the channel estimator's wide_write register to the symbol store's gate enable); open (pass-8: +15.3 ps). The routed database before the ECO: -75.0 ps, TNS -624.6 ps; after the ECO's route -55.5 ps; after the final stage's flavour steps -4.4 ps | pass-9 run 3 sign-off |
+| Output budgets | met | met | pass-9 run 3 sign-off |
+| Hold, routed and extracted | met at SS, TT and FF in both modes | met: +4.8 ps (pass-8: +2.3 ps) | pass-9 run 3 sign-off |
+| Global-route overflow | none | 0 on M2 to M7 | pass-9 |
+| Routing and DRC | no violation | 6 router markers after the ECO (4 on M4 at the third slot's east edge, shorts on M5 and M3); open (pass-8: 0). DRC pass on the 114 windows drawn | pass-9 run 3 sign-off |
+| LVS | clean | 2 shorts (the router's); open (pass-8: pass; the kit has no LVS deck, metal and vias are traced to the cells' pins) | pass-9 run 3 sign-off |
+| RTL to netlist registers | every register equal | pass; 18 of 31,042 compare points rest on 20,000 random cycles (the tool's note) | pass-9 run 3 sign-off |
+| Gate-level simulation | every bench run passes | 24 of 24 | pass-9 run 3 sign-off |
+| Reset synchronizers | first stage feeds one flop | pass | pass-9 run 3 sign-off |
+| Static IR drop | at most 2% per rail | VDD 0.58%, VSS 0.52% | pass-9 run 3 sign-off |
+| Clock pin slew at TT | at most 60 ps | met at every register and SRAM clock pin (clocks check, 16 of 16) | pass-9 run 3 sign-off |
+| Port registers from the mean clock arrival | at most 44.5 ps at every corner | met at SS, TT and FF (clocks check) | pass-9 run 3 sign-off |
+| Slew | at most 320 ps | 25 pins over at SS, 13 at TT, 13 at FF, worst 447 ps at a symbol store scan enable; open (pass-8: 22 at SS, worst 621 ps) | pass-9 run 3 sign-off |
 | Lane cycles per pair (8 chains, 80 MHz) | at most 1,872 | 1,872 (one lane) | bench workload |
 | Phase latency after last pilot | at most 30 cycles | 27 | bench workload, back_to_back |
 | Last output after a pair's last tone | at most 2,250 cycles | 1,955 | bench workload |
-| Coverage, main bench | 90% of lines and branches | 92.8% lines, 94.7% branches | pass-8 sign-off |
-| Mutants, main bench alone | 85% at a release | 86.7% (26 of 30) | pass-8 sign-off |
-| Placed cells | about 96,000 (spec 10, corrected) | 96,234 synthesized, 108,994 after the ECO | pass-8 |
-| Utilization of the notched core | 53% at placement | 56.6% after the ECO | pass-8 own figures |
-| SLVT share | at most 28% of cells | 7.5% after the final stage (24.0% before its leakage step) | pass-8 own figures |
-| Gated flops | at least 90% (plan 98%) | 99.90% | pass-8 own figures |
-| Insertion delay and skew, `clk` | reported | SS 532.7 to 761.4 ps (skew 228.7), TT 395.1 to 558.0 (162.9), FF 318.2 to 452.0 (133.8) (pass-7 SS skew 246.0) | pass-8 own figures |
-| Insertion delay and skew, `aclk` | reported | SS 604.3 to 623.2 ps (19.0), TT 419.4 to 440.5 (21.1), FF 314.0 to 337.1 (23.1) | pass-8 own figures |
-| Hold buffers after the tree | at most 2,000 (spec 7) | 7,411 at the tree stage, 561 at global route, 2,141 in the ECO; open (pass-7: 7,582, 146, 2,031) | pass-8 |
-| Standard-cell power, full load at TT | reported | 4.05 mW (standard cells, own power windows) | pass-8 |
-| Idle and partial-load power | at most 15% and 45% of full load | 0.537 mW (13.3%, met) and 2.012 mW (49.7%, open) of 4.045 mW (pass-7: 14.3% and 50.5%) | pass-8 power windows |
-| SRAM power at TT, full, idle and partial load | reported, estimate | 27.25, 25.03 and 26.07 mW on the typical-only Liberty | pass-8 power windows |
-| Scan shift, eight chains | every chain shifts | all eight pass on the final netlist | pass-8 |
-| Four-state reset | no control output unknown after reset | pass | pass-8 (make xcheck) |
+| Coverage, main bench | 90% of lines and branches | 92.8% lines, 94.7% branches | pass-9 run 3 sign-off |
+| Mutants, main bench alone | 85% at a release | 86.7% (26 of 30) | pass-9 run 3 sign-off |
+| Placed cells | about 96,000 (spec 10, corrected) | 96,234 synthesized, 109,117 after the ECO | pass-9 |
+| Utilization of the notched core | 53% at placement | 56.5% after the final stage | pass-9 run 3 own figures |
+| SLVT share | at most 28% of cells | 7.9% after the final stage (24.0% before its leakage step) | pass-9 run 3 own figures |
+| Gated flops | at least 90% (plan 98%) | 99.90% | pass-9 run 3 own figures |
+| Insertion delay and skew, `clk` | reported | SS 516.4 to 665.7 ps (skew 149.3), TT 381.8 to 492.4 (110.6), FF 308.2 to 394.9 (86.7) (pass-8 SS skew 228.7) | pass-9 run 3 own figures |
+| Insertion delay and skew, `aclk` | reported | SS 593.4 to 628.4 ps (35.0), TT 417.5 to 437.4 (19.9), FF 314.7 to 332.7 (18.1) | pass-9 run 3 own figures |
+| Hold buffers after the tree | at most 2,000 (spec 7) | 7,583 at the tree stage, 178 at global route, 2,093 in the ECO; open (pass-8: 7,411, 561, 2,141) | pass-9 |
+| Standard-cell power, full load at TT | reported | 3.70 mW (standard cells, own power windows) | pass-9 run 3 |
+| Idle and partial-load power | at most 15% and 45% of full load | 0.520 mW (14.0%, met) and 1.767 mW (47.7%, open) of 3.704 mW (pass-8: 13.3% and 49.7%) | pass-9 run 3 power windows |
+| SRAM power at TT, full, idle and partial load | reported, estimate | 27.24, 25.03 and 26.07 mW on the typical-only Liberty | pass-9 run 3 power windows |
+| Scan shift, eight chains | every chain shifts | all eight pass on the final netlist | pass-9 run 3 |
+| Four-state reset | no control output unknown after reset | pass | pass-9 run 3 (make xcheck) |
 | CI time | aim of 20 minutes | 16 minutes 26 s on a clean clone of 730da15 with nothing beside it ("ci: 6 passed, 0 failed") | CI |
-| Hand-off views | build and read back | VIEWS PASS (LEF, Liberty SS/TT/FF, netlist, GDS) | pass-8 |
+| Hand-off views | build and read back | VIEWS PASS (LEF, Liberty SS/TT/FF, netlist, GDS) | pass-9 run 3 |
 
 The design is one flat macro, so timing across a hierarchy of hardened
 blocks does not apply.
