@@ -462,7 +462,8 @@ scratch), stopped the same way:
 
 The 0th iteration keeps the ECO's six markers; the first iteration that
 works on them stops at a flop 22 um from the M3 short at (228.33,
-110.41). Any route on a reloaded routed database of this pass thus
+110.41). The same run with `-no_pin_access` (4 threads) stopped the same
+way at the same pin. Any route on a reloaded routed database of this pass thus
 stops, which leaves the detour stage and a scripted routing ECO without
 effect until the router's pin access on a reloaded database is
 understood.
@@ -532,7 +533,13 @@ NUM_CORES=12 SIGNOFF_ARGS=--record`, 16:58 to 17:36 UTC) gave:
      - SCAN PASS, XCHECK PASS, VIEWS PASS
      - pass
 
-Runs 1 and 2 gave the same tree figures within 1 ps, since the final
+With this pass's pending rows (signoff/pending, commit 40570b4) copied
+into run 3's clone, `signoff run signoff/kerava_stbc.toml --only
+slack,routing,lvs,electrical --out build/recheck9` on the same layout
+gave SIGNOFF PARTIAL with routing, LVS, slack and electrical open on
+their rows.
+
+Runs 2 and 3 gave the same tree figures, since the final
 stage changes flavours only. The sign-off's other 23 checks passed in
 all three runs (gate-level simulation 24 of 24, RTL check with 18 of
 31,042 compare points on random cycles, coverage 92.8% of lines and
