@@ -129,7 +129,7 @@ figures are given beside them.
 | SRAM power at TT, full, idle and partial load | reported, estimate | 27.24, 25.03 and 26.07 mW on the typical-only Liberty | pass-9 run 3 power windows |
 | Scan shift, eight chains | every chain shifts | all eight pass on the final netlist | pass-9 run 3 |
 | Four-state reset | no control output unknown after reset | pass | pass-9 run 3 (make xcheck) |
-| CI time | aim of 20 minutes | 16 minutes 26 s on a clean clone of 730da15 with nothing beside it ("ci: 6 passed, 0 failed") | CI |
+| CI time | aim of 20 minutes | 17 minutes 29 s on a clean clone of 40570b4 with nothing beside it ("ci: 6 passed, 0 failed") | CI |
 | Hand-off views | build and read back | VIEWS PASS (LEF, Liberty SS/TT/FF, netlist, GDS) | pass-9 run 3 |
 
 The design is one flat macro, so timing across a hierarchy of hardened
