@@ -631,11 +631,19 @@ clock cells leak 0.006 mW.
 =======
 
 - Routing and LVS: the ECO's full route leaves markers at the third
-  slot's east edge (M4, the macro's pins) that the route stage does not;
-  find why (the ECO's incremental guides near the macro pins, or its
-  cells in the channel), and why the router's pin access fails on a
-  reloaded routed database (section 3.2), which blocks every routing
-  ECO after the ECO stage.
+  slot's east edge that the route stage does not. Read from run 3's
+  routed and ECO databases: the nets at the markers are driven by cells
+  against that edge (`u_symbol_store/wire7138`, BUFx6f at x 176.5 um,
+  and `hold12153` at x 176.6 um; the macro ends at 173.88 um, its halo is
+  2.0 um) and cross the macro to loads and SRAM pins at its west side
+  (x 155.0 to 157.2 um); the ECO's M4 wires at x 173.88 to 173.94 um sit
+  within spacing of the macro's M4 obstruction. Both drivers and both
+  nets exist in the routed database, which has no marker there, so the
+  ECO's route, not its cells, places the wires; a routing blockage strip
+  on M4 along the slots' edges is the candidate, to be tried at the
+  route stage. Then find why the router's pin access fails on a reloaded
+  routed database (section 3.2), which blocks every routing ECO after
+  the ECO stage.
 - Setup (-4.4 ps, one endpoint): the wire from a placement buffer at the
   driver's end to loads 144 um away (section 3.2's path) wants a buffer
   near its loads, which the placement repair or the ECO must place;
