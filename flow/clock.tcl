@@ -959,3 +959,15 @@ proc slim_delay_buffers {block cell {scope all} {near_um 10.0}} {
     puts "Delay chains: [llength $chains] chains, $swapped cells swapped to $cell, $removed removed, $reverted given back their master"
     return $swapped
 }
+
+# Worst slew at a register clock pin of a clock, over the corners
+proc clock_pin_slew {clock} {
+    set slew 0.0
+    dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
+        set value [get_property $pin slew_max]
+        if {$value > $slew} {
+            set slew $value
+        }
+    }
+    return $slew
+}

@@ -131,10 +131,19 @@ export SLVT_TARGET_PCT      ?= 25
 # Bounds the detailed route to about an hour and a half; markers left
 # after the last iteration are reported and listed as open
 export ROUTE_END_ITER       ?= 24
-# Buffers halfway along the routed path of nets over the slew limit whose
-# route runs at least ECO_DETOUR_RATIO times their pin box (flow/detour.tcl)
+# A buffer halfway along the routed path of each net with loads over the
+# slew limit, driving those loads, where the route runs at least
+# ECO_DETOUR_RATIO times the net's pin box (flow/detour.tcl). At 1.5,
+# pass-9's first detour run left 12 of its 25 slew pins, 11 of them the
+# loads of one net routed 1.4 times its pin box.
 export ECO_DETOUR_BUFFERS   ?= 1
-export ECO_DETOUR_RATIO     ?= 1.5
+export ECO_DETOUR_RATIO     ?= 1.0
+# The same buffer on load pins of failing setup paths whose wire delay is
+# at least ECO_WIRE_DELAY_PS, whose routed path is at least
+# ECO_WIRE_MIN_UM long and whose net has at most 8 pins (0 turns it off).
+# A wire split in two halves its RC delay for about 15 ps of buffer.
+export ECO_WIRE_DELAY_PS    ?= 60
+export ECO_WIRE_MIN_UM      ?= 80
 # Hold is lost from the repair's own figure to the extraction of the
 # ECO's new route: about 10 ps in release 1.0 (-3.3 ps after a 5 ps
 # margin) and 22 ps in pass-5 (-7.1 ps after 15 ps). A margin of 25 ps

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# detour.tcl  Buffers on the ECO's detoured nets, on its routed database
+# detour.tcl  Buffers and a partial route on the ECO's routed database
 # ------------------------------------------------------------------
 # Nets that the route took far around their pin box keep their slew
 # misses, which the ECO's repairs cannot see (flow/detours.tcl): a buffer
@@ -7,16 +7,21 @@
 # are routed again. Trial on pass-8's ECO database (ratio 2.0): 16
 # buffers, router 0 violations, slew misses at SS 22 to 4 (worst 621 to
 # 393 ps; the four left had routes of 1.6 to 1.9 times their pin box),
-# setup -26.6 to -26.4 ps, hold at FF -6.7 to -6.8 ps. The result stands
-# if hold is no worse, setup at SS no more than 5 ps worse and the router
-# leaves no more violations than the ECO's; otherwise the ECO's database
-# goes on unchanged. Pass-9's guard had no router figure and took a full
-# route with 210 violations.
+# setup -26.6 to -26.4 ps, hold at FF -6.7 to -6.8 ps. Load pins on
+# failing setup paths whose wire delay is at least ECO_WIRE_DELAY_PS get
+# the same buffer, and the nets at the ECO's router markers are routed
+# again. The result stands if hold is no more than 1 ps worse, setup at
+# the slow corner no more than 5 ps worse, register clock pin slew no
+# more than 2 ps worse, the slew misses no more and the router leaves no
+# more violations than the ECO's; otherwise the ECO's database goes on
+# unchanged. Pass-9's guard had no router figure and took a full route
+# with 210 violations.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/detours.tcl
+source $flow_dir/clock.tcl
 load_stage 8_eco.odb
 
 set block [ord::get_db_block]
@@ -29,7 +34,7 @@ read_constraints $::env(FLOW_SDC)
 
 # A make started before the settings existed does not pass them, and the
 # stage then takes their defaults.
-foreach {name default} {ECO_DETOUR_BUFFERS 1 ECO_DETOUR_RATIO 1.5 GRT_UPPER_ADJUSTMENT 0.05} {
+foreach {name default} {ECO_DETOUR_BUFFERS 1 ECO_DETOUR_RATIO 1.5 ECO_WIRE_DELAY_PS 0 ECO_WIRE_MIN_UM 40 GRT_UPPER_ADJUSTMENT 0.05} {
     if {![info exists ::env($name)]} {
         puts "Detours: $name not set, taken as $default"
         set ::env($name) $default
@@ -52,10 +57,10 @@ proc keep_eco {reason} {
 set report [open $reports/detours.txt w]
 close $report
 set count [sta::max_slew_violation_count]
-if {!$::env(ECO_DETOUR_BUFFERS) || $count == 0} {
-    keep_eco "$count slew misses, nothing to do"
-}
 set setup0 [sta::worst_slack -max -corner slow]
+if {!$::env(ECO_DETOUR_BUFFERS)} {
+    keep_eco "the stage is off"
+}
 # The ECO's router violations, from its report
 set drvs0 ""
 if {[file exists $reports/eco_route.txt]} {
@@ -67,16 +72,21 @@ if {$drvs0 eq ""} {
     keep_eco "the ECO's router violations are not in its report"
 }
 set hold0 [sta::worst_slack -min]
+# The route of the nets on a stopped pin's cell can take a clock leaf
+# with it
+set clock_slew0 [clock_pin_slew clk]
 
 set report [open $reports/detours.txt a]
 puts $report "Slew misses before: $count"
-if {[catch {fix_detours $block $::env(ECO_DETOUR_RATIO) $report} buffers]} {
+puts $report [format "Setup at the slow corner before: %.1f ps" $setup0]
+if {[catch {fix_detours $block $::env(ECO_DETOUR_RATIO) $::env(ECO_WIRE_DELAY_PS) $::env(ECO_WIRE_MIN_UM) $report} result]} {
     close $report
-    keep_eco "detailed routing stopped ([lindex [split $buffers \n] 0])"
+    keep_eco "detailed routing stopped ([lindex [split $result \n] 0])"
 }
 close $report
-if {!$buffers} {
-    keep_eco "no detoured net among the slew misses"
+lassign $result buffers markers
+if {!$buffers && !$markers} {
+    keep_eco "no buffer to insert and no marker to route again"
 }
 save_stage 8_detours.odb
 routed_timing 8_detours $reports/detours_timing.txt "Detour buffers, extracted"
@@ -84,12 +94,16 @@ set setup1 [sta::worst_slack -max -corner slow]
 set hold1 [sta::worst_slack -min]
 set count1 [sta::max_slew_violation_count]
 set drvs1 [detailed_route_num_drvs]
-set verdict [format "%d buffers, slew misses %d to %d, setup %.1f to %.1f ps, hold %.1f to %.1f ps, router violations %d to %d" \
-    $buffers $count $count1 $setup0 $setup1 $hold0 $hold1 $drvs0 $drvs1]
+set clock_slew1 [clock_pin_slew clk]
+set verdict [format "%d buffers, %d marker nets, slew misses %d to %d, setup %.1f to %.1f ps, hold %.1f to %.1f ps, clock pin slew %.1f to %.1f ps, router violations %d to %d" \
+    $buffers $markers $count $count1 $setup0 $setup1 $hold0 $hold1 $clock_slew0 $clock_slew1 $drvs0 $drvs1]
 set report [open $reports/detours.txt a]
 puts $report "Detours: $verdict"
 close $report
 puts "Detours: $verdict"
-if {$hold1 < $hold0 || $setup1 < $setup0 - 5.0 || $count1 > $count || $drvs1 > $drvs0} {
+# Hold may move by up to 1 ps, as rerouted wires and clock leaves shift
+# arrivals; the final stage keeps its own hold margin
+if {$hold1 < $hold0 - 1.0 || $setup1 < $setup0 - 5.0 || $count1 > $count || $drvs1 > $drvs0
+    || $clock_slew1 > $clock_slew0 + 2.0} {
     keep_eco "the result is worse ($verdict)"
 }

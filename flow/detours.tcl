@@ -190,13 +190,94 @@ proc slew_violating_iterms {file} {
     return $iterms
 }
 
-# Inserts the buffers; returns the new instances. The routed path must
-# run at least ratio times the pin box's half perimeter for a buffer.
-proc buffer_detoured_nets {block master ratio report} {
-    set inserted {}
-    set index 0
+# Load pins with a long routed wire on failing setup paths, from the
+# checker's report: each data-path input pin of a path with negative slack
+# whose wire delay (the interconnect line of the report) is at least
+# delay_min ps. Pass-9 run 3's sign-off failed setup by 4.4 ps on one
+# path whose 66.7 ps wire ran from a placement buffer at the driver's end
+# to a gate 144 um away (runs/pass-9.rst, section 3.3).
+proc wire_delay_iterms {file delay_min} {
+    report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+        -slack_max 0 -fields {input_pins} -digits 1 > $file
+    set iterms {}
+    set seen {}
+    set start ""
+    set data 0
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+            set data 0
+            continue
+        }
+        if {[string match "*data arrival time*" $line]} {
+            set data 0
+            continue
+        }
+        if {![regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+(\S+)\s+\(} $line -> delay time pin]} {
+            continue
+        }
+        # The data path begins at the startpoint's pin or port
+        if {$pin eq $start || [string first "$start/" $pin] == 0} {
+            set data 1
+            continue
+        }
+        if {!$data || $delay < $delay_min || [dict exists $seen $pin]} {
+            continue
+        }
+        set sta_pin [get_pins -quiet $pin]
+        if {![llength $sta_pin] || [get_property $sta_pin direction] ne "input"} {
+            continue
+        }
+        dict set seen $pin 1
+        set iterm [sta::sta_to_db_pin $sta_pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend iterms [list $iterm $delay]
+        }
+    }
+    close $channel
+    return $iterms
+}
+
+# Inserts the buffers; returns the new instances. The candidate pins
+# are taken net by net: a net's slew misses share one buffer if the
+# longest routed path to them runs at least ratio times the net's pin box
+# half perimeter, and its long wires on failing setup paths
+# (wire_delay_iterms) share one if the longest is at least min_um long and
+# the net has at most 8 pins. The buffer goes where that longest routed
+# path from the driver is half its length, and drives the group's pins.
+# Pass-9's first detour run gave each slew pin its own buffer and left 11
+# of one net's loads, 1.4 times its pin box away, unbuffered.
+proc buffer_detoured_nets {block master ratio delay_min min_um report} {
+    set groups {}
     foreach iterm [slew_violating_iterms [file join $::reports detours_slew.txt]] {
-        set net [$iterm getNet]
+        dict lappend groups "slew [[$iterm getNet] getName]" [list $iterm ""]
+    }
+    if {$delay_min > 0} {
+        foreach entry [wire_delay_iterms [file join $::reports detours_wire.txt] $delay_min] {
+            lassign $entry iterm delay
+            dict lappend groups "wire [[$iterm getNet] getName]" [list $iterm $delay]
+        }
+    }
+    set inserted {}
+    set done {}
+    set index 0
+    dict for {key members} $groups {
+        lassign $key reason
+        set net [[lindex $members 0 0] getNet]
+        # A pin is buffered once, for its first reason
+        set pins {}
+        set delays {}
+        foreach member $members {
+            lassign $member iterm delay
+            if {![dict exists $done [$iterm getName]]} {
+                lappend pins $iterm
+                lappend delays $delay
+            }
+        }
+        if {![llength $pins]} {
+            continue
+        }
+        set names [lmap iterm $pins {$iterm getName}]
         set driver ""
         foreach other [$net getITerms] {
             if {[$other isOutputSignal]} {
@@ -204,25 +285,43 @@ proc buffer_detoured_nets {block master ratio report} {
             }
         }
         if {$driver eq ""} {
-            puts $report "[$iterm getName]: no driver, left"
+            puts $report "[join $names {, }] ($reason): no driver, left"
             continue
         }
+        set segments [wire_segments $net]
         set from [iterm_centre $driver]
-        set to [iterm_centre $iterm]
-        set path [routed_path [wire_segments $net] $from $to]
-        if {![llength $path]} {
-            puts $report "[$iterm getName]: no routed path, left"
+        set longest {}
+        foreach iterm $pins {
+            set path [routed_path $segments $from [iterm_centre $iterm]]
+            if {[llength $path] && ($longest eq {} || [lindex $path end 2] > [lindex $longest end 2])} {
+                set longest $path
+            }
+        }
+        if {![llength $longest]} {
+            puts $report "[join $names {, }] ($reason): no routed path, left"
             continue
         }
-        set length [lindex $path end 2]
+        set length [lindex $longest end 2]
         set box [$net getTermBBox]
         set half_perimeter [expr {[$box dx] + [$box dy]}]
-        if {$length < $ratio * $half_perimeter} {
-            puts $report [format "%s: routed %.1f um for a %.1f um pin box, left" \
-                [$iterm getName] [expr {$length / 1000.0}] [expr {$half_perimeter / 1000.0}]]
+        set pin_count [llength [$net getITerms]]
+        set figures [format "routed %.1f um for a %.1f um pin box, %d pins" \
+            [expr {$length / 1000.0}] [expr {$half_perimeter / 1000.0}] $pin_count]
+        if {$reason eq "wire"} {
+            append figures [format ", wire up to %.1f ps" [tcl::mathfunc::max {*}$delays]]
+        }
+        # On a net with many loads the shared trunk up to the halfway
+        # point keeps its delay, and a buffer for a long wire may cost
+        # more than the half it saves
+        if {($reason eq "slew" && $length < $ratio * $half_perimeter)
+            || ($reason eq "wire" && ($length < $min_um * 1000.0 || $pin_count > 8))} {
+            puts $report "[join $names {, }] ($reason): $figures, left"
             continue
         }
-        lassign [point_along $path [expr {$length / 2.0}]] x y
+        foreach iterm $pins {
+            dict set done [$iterm getName] 1
+        }
+        lassign [point_along $longest [expr {$length / 2.0}]] x y
         set name "detour_buffer_$index"
         incr index
         set buffer [odb::dbInst_create $block $master $name]
@@ -230,68 +329,137 @@ proc buffer_detoured_nets {block master ratio report} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
-        $iterm disconnect
-        $iterm connect $out
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $out
+        }
         [$buffer findITerm Y] connect $out
         lappend inserted $buffer
-        puts $report [format "%s: routed %.1f um for a %.1f um pin box; %s at (%.2f, %.2f)" \
-            [$iterm getName] [expr {$length / 1000.0}] [expr {$half_perimeter / 1000.0}] $name \
-            [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        puts $report [format "%s (%s): %s; %s at (%.2f, %.2f)" [join $names {, }] $reason $figures \
+            $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     }
     return $inserted
 }
 
+# Signal nets named in a router marker report (the sources of each
+# marker), supplies left out
+proc marker_nets {file} {
+    set nets {}
+    if {![file exists $file]} {
+        return $nets
+    }
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {![string match "*srcs:*" $line]} {
+            continue
+        }
+        # Names keep the report's escapes, as the database holds them
+        foreach {source name} [regexp -all -inline {net:(\S+)} $line] {
+            if {$name ni {VDD VSS} && $name ni $nets} {
+                lappend nets $name
+            }
+        }
+    }
+    close $channel
+    return $nets
+}
+
+proc destroy_wire {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    odb::dbWire_destroy $wire
+    return 1
+}
+
+# Detailed route of the nets without wires. On a reloaded routed database
+# the router can stop with DRT-1231 (a pin without access point) on a pin
+# of nets it did not touch: pass-9's ECO database, loaded and routed with
+# no change, stopped so at u_fft_input/entry_data[0][49]_reg/SE in its
+# first optimization iteration (runs/pass-9.rst, section 3.2). The wires
+# of every net on that pin's cell are then destroyed and the route runs
+# again, up to tries times. Returns the number of such retries.
+proc route_open_nets {block drc_file log_file tries report} {
+    for {set try 0} {1} {incr try} {
+        set failed [catch {
+            tee -file $log_file [list detailed_route -output_drc $drc_file \
+                -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1]
+        } message]
+        if {!$failed} {
+            return $try
+        }
+        set channel [open $log_file]
+        set text [read $channel]
+        close $channel
+        if {$try >= $tries || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            error $message
+        }
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "$message (no cell for $pin)"
+        }
+        set names {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [destroy_wire $block [$net getName]]} {
+                lappend names [$net getName]
+            }
+        }
+        puts $report "Route stopped with DRT-1231 at $pin; wires destroyed and routed again: [join $names {, }]"
+        puts "Detours: route stopped with DRT-1231 at $pin; routed again without the wires of [join $names {, }]"
+    }
+}
+
 # The whole step on a routed database with its extracted wires read: the
 # buffers, their placement with every other cell held, and a route of the
-# nets they change. Returns the number of buffers.
-proc fix_detours {block ratio report} {
+# nets they change and of the nets at the ECO's router markers. Returns
+# the number of buffers and the number of marker nets routed again.
+proc fix_detours {block ratio delay_min min_um report} {
     remove_fillers
     global_route -start_incremental
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::primary_vt]
-    set new [buffer_detoured_nets $block $master $ratio $report]
+    set new [buffer_detoured_nets $block $master $ratio $delay_min $min_um $report]
     puts "Detours: [llength $new] buffers"
-    if {![llength $new]} {
-        global_route -end_incremental -allow_congestion
-        place_fill
-        return 0
-    }
+    set markers [marker_nets $::reports/eco_drc.rpt]
     set touched {}
     foreach inst $new {
         dict set touched [[[$inst findITerm A] getNet] getName] 1
     }
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $new $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
+    if {[llength $new]} {
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[lsearch -exact $new $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
         }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
     }
     global_route -end_incremental -allow_congestion
-    # The nets that lost a load keep their guides; their wires are drawn
-    # again, and the buffers' new nets have none yet
-    foreach name [dict keys $touched] {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+    # The nets that lost loads, the buffers' new nets and the nets at the
+    # ECO's markers are drawn again on the incremental route's guides.
+    # Pass-9's ECO left 6 markers on
+    # nets that the route stage had routed clean; drawn again alone, they
+    # left 5 (runs/pass-10.rst).
+    puts $report "Nets at the ECO's markers, routed again: [join $markers {, }]"
+    foreach name [concat [dict keys $touched] $markers] {
+        destroy_wire $block $name
+    }
+    if {![llength $new] && ![llength $markers]} {
+        place_fill
+        return {0 0}
     }
     place_fill
     global_connect
-    # The route of the touched nets stopped twice in pass-9 with DRT-1231
-    # on a scan enable pin 73 um from the nearest new buffer
-    # (u_fft_input/entry_data[0][49]_reg/SE), as pass-2 and pass-3's ECOs
-    # did. Every wire routed again in the same session as the fallback
-    # left 210 router violations after 24 iterations, where the ECO's own
-    # full route had left 6 (runs/pass-9.rst, section 2), so a stop is
-    # passed up and the ECO's database stands.
-    detailed_route \
-        -output_drc $::reports/eco_detours_drc.rpt \
-        -droute_end_iter $::env(ROUTE_END_ITER) \
-        -verbose 1
-    puts $report [format "Router violations  %d after the detour buffers' route" [detailed_route_num_drvs]]
-    return [llength $new]
+    set retries [route_open_nets $block $::reports/eco_detours_drc.rpt $::reports/detours_route.log 4 $report]
+    puts $report [format "Router violations  %d after the detour buffers' route (%d retries)" [detailed_route_num_drvs] $retries]
+    return [list [llength $new] [llength $markers]]
 }

@@ -35,14 +35,7 @@ report_stage_timing $reports/eco_before.txt "ECO, before repair"
 # Worst setup at SS, worst hold over the corners, and worst slew at a
 # register clock pin, to judge the ECO's result against the routed one
 proc eco_figures {} {
-    set slew 0.0
-    dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
-        set value [get_property $pin slew_max]
-        if {$value > $slew} {
-            set slew $value
-        }
-    }
-    list [sta::worst_slack -max -corner slow] [sta::worst_slack -min] $slew \
+    list [sta::worst_slack -max -corner slow] [sta::worst_slack -min] [clock_pin_slew clk] \
         [sta::total_negative_slack -max -corner slow]
 }
 set routed_figures [eco_figures]
