@@ -142,6 +142,30 @@ proc pin_side {inst} {
     expr {$sum / $count < ([$box xMin] + [$box xMax]) / 2.0 ? "left" : "right"}
 }
 
+# The core grid's M5 straps (vertical), as {left right} in database units
+set m5_straps {}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5"
+                && [$shape yMax] - [$shape yMin] > 10 * $dbu} {
+                lappend m5_straps [list [$shape xMin] [$shape xMax]]
+            }
+        }
+    }
+}
+set m5_straps [lsort -unique $m5_straps]
+report straps [expr {[llength $m5_straps] > 0}] "[llength $m5_straps] M5 supply straps in the floorplan"
+# An M5 strap this close outside an SRAM's edge without pins leaves only
+# a few M5 tracks beside the macro's M4 obstruction, where M4-M5 vias
+# break M4's 72 nm wide-metal spacing: pass-9's strap 0.24 um east of the
+# third slot's wide SRAM left 4 markers there after the ECO's route
+# (runs/pass-10.rst, section 1.2)
+set strap_clearance 0.6
 dict for {role inst} $macros {
     set box [box_of [$inst getBBox]]
     lassign $box left bottom right top
@@ -186,6 +210,28 @@ dict for {role inst} $macros {
     }
     if {[um $gap] < $channel_minimum} {
         lappend problems [format "pins face %.1f um of channel" [um $gap]]
+    }
+
+    # The edge without pins, unless another macro abuts it, is clear of
+    # the M5 straps
+    set edge [expr {$side eq "left" ? $right : $left}]
+    set abutted 0
+    dict for {other_role other} $macros {
+        lassign [box_of [$other getBBox]] other_left other_bottom other_right other_top
+        if {$other ne $inst && $other_top > $bottom && $other_bottom < $top
+            && ($other_left == $edge || $other_right == $edge)} {
+            set abutted 1
+        }
+    }
+    if {!$abutted} {
+        foreach strap $m5_straps {
+            lassign $strap strap_left strap_right
+            set distance [expr {$side eq "left" ? $strap_left - $edge : $edge - $strap_right}]
+            if {$distance >= 0 && [um $distance] < $strap_clearance} {
+                lappend problems [format "M5 strap %.2f um outside the edge without pins (at least %.1f)" \
+                    [um $distance] $strap_clearance]
+            }
+        }
     }
 
     # Regions: slot stacks at the top of the left part against the notch,

@@ -14,7 +14,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+# M5 pairs 0.9 um from each 5.4 um step: at 0.3 um, the pair stood 0.24
+# um east of the third slot stack's edge without pins, where M4-M5 vias
+# break M4's wide-metal spacing to the SRAMs' obstruction, and pass-9's
+# ECO route left 4 markers (runs/pass-10.rst, section 1.2). At 0.9 um
+# every such edge keeps 0.8 um or more (flow/check_floorplan.tcl).
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.9
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16  -pitch 10.8 -offset 1.0 -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 2.0 -snap_to_grid
