@@ -119,8 +119,13 @@ $(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/enables.tcl flow/hold_trim.tcl flow/lon
 	cat $(FLOW_REPORTS)/eco.txt
 
 $(DETOUR_DB): $(ECO_DB) flow/detour.tcl flow/detours.tcl flow/clock.tcl flow/repair.tcl $(FLOW_SDC) $(KIT_SCRIPTS) $(SETTINGS)/detour.vars
-	$(STAGE_ENV) $(OPENROAD) flow/detour.tcl 2>&1 | tee $(FLOW_LOGS)/8_detours.log > /dev/null
-	cat $(FLOW_REPORTS)/detours.txt
+	rm -f $(FLOW_REPORTS)/detours_access.txt
+	for run in 1 2 3 4 5; do \
+	    $(STAGE_ENV) $(OPENROAD) flow/detour.tcl > $(FLOW_LOGS)/8_detours_$$run.log 2>&1; status=$$?; \
+	    [ $$status -eq 3 ] || break; \
+	done; \
+	cat $(FLOW_REPORTS)/detours.txt; \
+	[ $$status -eq 0 ]
 
 $(FINAL_DB): $(DETOUR_DB) flow/finish.tcl flow/leakage.tcl flow/final_timing.tcl flow/clock.tcl flow/repair.tcl $(FLOW_SDC) $(KIT_SCRIPTS) $(SETTINGS)/final.vars
 	$(STAGE_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/9_final.log > /dev/null

@@ -54,8 +54,11 @@ proc keep_eco {reason} {
     exit
 }
 
-set report [open $reports/detours.txt w]
-close $report
+# The report of a run again after a stop goes on from the first run's
+if {![file exists $reports/detours_access.txt]} {
+    set report [open $reports/detours.txt w]
+    close $report
+}
 set count [sta::max_slew_violation_count]
 set setup0 [sta::worst_slack -max -corner slow]
 if {!$::env(ECO_DETOUR_BUFFERS)} {
@@ -84,9 +87,25 @@ if {[catch {fix_detours $block $::env(ECO_DETOUR_RATIO) $::env(ECO_WIRE_DELAY_PS
     keep_eco "detailed routing stopped ([lindex [split $result \n] 0])"
 }
 close $report
-lassign $result buffers markers
+lassign $result buffers markers stopped
 if {!$buffers && !$markers} {
     keep_eco "no buffer to insert and no marker to route again"
+}
+# A stop with DRT-1231: the stage runs again (the Makefile's loop, exit
+# status 3) with that cell's nets routed from the start, up to four cells
+if {$stopped ne ""} {
+    set cells [access_cells $reports/detours_access.txt]
+    if {[llength $cells] >= 4 || $stopped in $cells} {
+        keep_eco "detailed routing stopped with DRT-1231 at $stopped after [llength $cells] runs again"
+    }
+    set handle [open $reports/detours_access.txt a]
+    puts $handle $stopped
+    close $handle
+    set handle [open $reports/detours.txt a]
+    puts $handle "Detours: detailed routing stopped with DRT-1231 at $stopped; the stage runs again"
+    close $handle
+    puts "Detours: detailed routing stopped with DRT-1231 at $stopped; the stage runs again"
+    exit 3
 }
 save_stage 8_detours.odb
 routed_timing 8_detours $reports/detours_timing.txt "Detour buffers, extracted"

@@ -377,42 +377,63 @@ proc destroy_wire {block name} {
     return 1
 }
 
+# Cells whose nets are routed again from the start, one name a line: the
+# cells at which an earlier run of the stage stopped with DRT-1231
+proc access_cells {file} {
+    set cells {}
+    if {[file exists $file]} {
+        set channel [open $file]
+        foreach line [split [read $channel] \n] {
+            if {[string trim $line] ne ""} {
+                lappend cells [string trim $line]
+            }
+        }
+        close $channel
+    }
+    return $cells
+}
+
+# Destroys the wires of every signal net on a cell; returns their names
+proc destroy_cell_wires {block name} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no cell $name"
+    }
+    set names {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [destroy_wire $block [$net getName]]} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
 # Detailed route of the nets without wires. On a reloaded routed database
 # the router can stop with DRT-1231 (a pin without access point) on a pin
 # of nets it did not touch: pass-9's ECO database, loaded and routed with
 # no change, stopped so at u_fft_input/entry_data[0][49]_reg/SE in its
-# first optimization iteration (runs/pass-9.rst, section 3.2). The wires
-# of every net on that pin's cell are then destroyed and the route runs
-# again, up to tries times. Returns the number of such retries.
-proc route_open_nets {block drc_file log_file tries report} {
-    for {set try 0} {1} {incr try} {
-        set failed [catch {
-            tee -file $log_file [list detailed_route -output_drc $drc_file \
-                -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1]
-        } message]
-        if {!$failed} {
-            return $try
-        }
-        set channel [open $log_file]
-        set text [read $channel]
-        close $channel
-        if {$try >= $tries || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-            error $message
-        }
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-            error "$message (no cell for $pin)"
-        }
-        set names {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [destroy_wire $block [$net getName]]} {
-                lappend names [$net getName]
-            }
-        }
-        puts $report "Route stopped with DRT-1231 at $pin; wires destroyed and routed again: [join $names {, }]"
-        puts "Detours: route stopped with DRT-1231 at $pin; routed again without the wires of [join $names {, }]"
+# first optimization iteration (runs/pass-9.rst, section 3.2). With the
+# wires of that cell's nets destroyed before the route, the route passed
+# (runs/pass-10.rst, section 1.1); a second route in the same session
+# after the stop stayed at 214 violations for 13 iterations. So a stop
+# returns the stopped pin's cell, for a new run of the stage that
+# destroys its nets' wires before the route; a route that ends returns "".
+proc route_open_nets {block drc_file log_file} {
+    set failed [catch {
+        tee -file $log_file [list detailed_route -output_drc $drc_file \
+            -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1]
+    } message]
+    if {!$failed} {
+        return ""
     }
+    set channel [open $log_file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+        error $message
+    }
+    return [string range $pin 0 [expr {[string last / $pin] - 1}]]
 }
 
 # The whole step on a routed database with its extracted wires read: the
@@ -455,11 +476,17 @@ proc fix_detours {block ratio delay_min min_um report} {
     }
     if {![llength $new] && ![llength $markers]} {
         place_fill
-        return {0 0}
+        return {0 0 ""}
+    }
+    # The cells at which earlier runs of the stage stopped
+    foreach cell [access_cells $::reports/detours_access.txt] {
+        puts $report "Routed again from the start for $cell: [join [destroy_cell_wires $block $cell] {, }]"
     }
     place_fill
     global_connect
-    set retries [route_open_nets $block $::reports/eco_detours_drc.rpt $::reports/detours_route.log 4 $report]
-    puts $report [format "Router violations  %d after the detour buffers' route (%d retries)" [detailed_route_num_drvs] $retries]
-    return [list [llength $new] [llength $markers]]
+    set stopped [route_open_nets $block $::reports/eco_detours_drc.rpt $::reports/detours_route.log]
+    if {$stopped eq ""} {
+        puts $report [format "Router violations  %d after the detour buffers' route" [detailed_route_num_drvs]]
+    }
+    return [list [llength $new] [llength $markers] $stopped]
 }
