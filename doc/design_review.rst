@@ -538,3 +538,43 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
        faster flavour with the path's cells (flow/final_timing.tcl)
      - Flavour-step trial on pass-9's first final database (-7.7 to
        -0.3 ps); pass-9's second run (runs/pass-9.rst, section 3)
+   * - DR-48
+     - A routed database of pass-9, once reloaded, stopped every route in
+       its first optimization iteration with DRT-1231 at an untouched scan
+       enable pin (u_fft_input/entry_data[0][49]_reg/SE), even with no
+       change made, so no routing ECO could follow the ECO stage; a
+       second route in the same session after the stop stayed at 214
+       violations
+     - Serious
+     - A stop ends the detour stage with status 3, and the Makefile runs
+       it again with the wires of every signal net on the stopped pin's
+       cell destroyed before the route, up to four cells (flow/detour.tcl,
+       flow/detours.tcl); routed so, the same database completed
+     - Routing trials t1 and t2 on pass-9's ECO database; pass-10's run
+       from the detour stage (runs/pass-10.rst)
+   * - DR-49
+     - The detour stage buffered each slew pin on its own and only where
+       the route ran 1.5 times the pin box, which left 12 of pass-9's 25
+       slew pins, 11 of them loads of one net
+     - Moderate
+     - Slew misses are buffered net by net at a ratio of 1.0, one buffer
+       for the net's missing loads, and the nets at the ECO's markers are
+       routed again (flow/detours.tcl, ECO_DETOUR_RATIO). A buffer halfway
+       along long wires of failing setup paths was tried and taken out:
+       on pass-9's last setup path it cost 60 ps (a BUFx4 driving the
+       wire's second half, 65.7 ps), and the guard, which read the worst
+       slack alone, took it; the guard now also reads the total
+     - Pass-10's runs from the detour stage (runs/pass-10.rst)
+   * - DR-50
+     - The core grid's M5 strap pair stood 0.24 um east of the third slot
+       stack's edge without pins. Of the three M5 tracks between, two put
+       an M4-M5 via's M4 pad within M4's 72 nm wide-metal spacing of the
+       SRAM's obstruction, and the ECO's route left 4 markers there that
+       no route of the routed database removed
+     - Serious
+     - M5 strap pairs at offset 0.9 um (every SRAM edge without pins
+       keeps 0.8 um or more), and flow-check reports each such edge's
+       clearance to the straps, at least 0.6 um (flow/grid.tcl,
+       flow/check_floorplan.tcl)
+     - Floorplan check on pass-9's floorplan (fails, 0.24 um) and on the
+       new one (passes, 0.84 um); not yet in a routed pass

@@ -138,12 +138,6 @@ export ROUTE_END_ITER       ?= 24
 # loads of one net routed 1.4 times its pin box.
 export ECO_DETOUR_BUFFERS   ?= 1
 export ECO_DETOUR_RATIO     ?= 1.0
-# The same buffer on load pins of failing setup paths whose wire delay is
-# at least ECO_WIRE_DELAY_PS, whose routed path is at least
-# ECO_WIRE_MIN_UM long and whose net has at most 8 pins (0 turns it off).
-# A wire split in two halves its RC delay for about 15 ps of buffer.
-export ECO_WIRE_DELAY_PS    ?= 60
-export ECO_WIRE_MIN_UM      ?= 80
 # Hold is lost from the repair's own figure to the extraction of the
 # ECO's new route: about 10 ps in release 1.0 (-3.3 ps after a 5 ps
 # margin) and 22 ps in pass-5 (-7.1 ps after 15 ps). A margin of 25 ps

@@ -7,13 +7,12 @@
 # are routed again. Trial on pass-8's ECO database (ratio 2.0): 16
 # buffers, router 0 violations, slew misses at SS 22 to 4 (worst 621 to
 # 393 ps; the four left had routes of 1.6 to 1.9 times their pin box),
-# setup -26.6 to -26.4 ps, hold at FF -6.7 to -6.8 ps. Load pins on
-# failing setup paths whose wire delay is at least ECO_WIRE_DELAY_PS get
-# the same buffer, and the nets at the ECO's router markers are routed
-# again. The result stands if hold is no more than 1 ps worse, setup at
-# the slow corner no more than 5 ps worse, register clock pin slew no
-# more than 2 ps worse, the slew misses no more and the router leaves no
-# more violations than the ECO's; otherwise the ECO's database goes on
+# setup -26.6 to -26.4 ps, hold at FF -6.7 to -6.8 ps. The nets at the
+# ECO's router markers are routed again. The result stands if hold is no
+# more than 1 ps worse, setup at the slow corner no more than 5 ps worse
+# and its total no more than 50 ps, register clock pin slew no more than
+# 2 ps worse, the slew misses no more and the router leaves no more
+# violations than the ECO's; otherwise the ECO's database goes on
 # unchanged. Pass-9's guard had no router figure and took a full route
 # with 210 violations.
 
@@ -34,7 +33,7 @@ read_constraints $::env(FLOW_SDC)
 
 # A make started before the settings existed does not pass them, and the
 # stage then takes their defaults.
-foreach {name default} {ECO_DETOUR_BUFFERS 1 ECO_DETOUR_RATIO 1.5 ECO_WIRE_DELAY_PS 0 ECO_WIRE_MIN_UM 40 GRT_UPPER_ADJUSTMENT 0.05} {
+foreach {name default} {ECO_DETOUR_BUFFERS 1 ECO_DETOUR_RATIO 1.5 GRT_UPPER_ADJUSTMENT 0.05} {
     if {![info exists ::env($name)]} {
         puts "Detours: $name not set, taken as $default"
         set ::env($name) $default
@@ -61,6 +60,7 @@ if {![file exists $reports/detours_access.txt]} {
 }
 set count [sta::max_slew_violation_count]
 set setup0 [sta::worst_slack -max -corner slow]
+set tns0 [sta::total_negative_slack -max -corner slow]
 if {!$::env(ECO_DETOUR_BUFFERS)} {
     keep_eco "the stage is off"
 }
@@ -82,7 +82,7 @@ set clock_slew0 [clock_pin_slew clk]
 set report [open $reports/detours.txt a]
 puts $report "Slew misses before: $count"
 puts $report [format "Setup at the slow corner before: %.1f ps" $setup0]
-if {[catch {fix_detours $block $::env(ECO_DETOUR_RATIO) $::env(ECO_WIRE_DELAY_PS) $::env(ECO_WIRE_MIN_UM) $report} result]} {
+if {[catch {fix_detours $block $::env(ECO_DETOUR_RATIO) $report} result]} {
     close $report
     keep_eco "detailed routing stopped ([lindex [split $result \n] 0])"
 }
@@ -110,19 +110,23 @@ if {$stopped ne ""} {
 save_stage 8_detours.odb
 routed_timing 8_detours $reports/detours_timing.txt "Detour buffers, extracted"
 set setup1 [sta::worst_slack -max -corner slow]
+set tns1 [sta::total_negative_slack -max -corner slow]
 set hold1 [sta::worst_slack -min]
 set count1 [sta::max_slew_violation_count]
 set drvs1 [detailed_route_num_drvs]
 set clock_slew1 [clock_pin_slew clk]
-set verdict [format "%d buffers, %d marker nets, slew misses %d to %d, setup %.1f to %.1f ps, hold %.1f to %.1f ps, clock pin slew %.1f to %.1f ps, router violations %d to %d" \
-    $buffers $markers $count $count1 $setup0 $setup1 $hold0 $hold1 $clock_slew0 $clock_slew1 $drvs0 $drvs1]
+set verdict [format "%d buffers, %d marker nets, slew misses %d to %d, setup %.1f to %.1f ps (TNS %.1f to %.1f ps), hold %.1f to %.1f ps, clock pin slew %.1f to %.1f ps, router violations %d to %d" \
+    $buffers $markers $count $count1 $setup0 $setup1 $tns0 $tns1 $hold0 $hold1 $clock_slew0 $clock_slew1 $drvs0 $drvs1]
 set report [open $reports/detours.txt a]
 puts $report "Detours: $verdict"
 close $report
 puts "Detours: $verdict"
 # Hold may move by up to 1 ps, as rerouted wires and clock leaves shift
 # arrivals; the final stage keeps its own hold margin
-if {$hold1 < $hold0 - 1.0 || $setup1 < $setup0 - 5.0 || $count1 > $count || $drvs1 > $drvs0
+# Setup is judged on its total too: pass-10's long-wire buffers left the
+# worst slack as it was and took a path below it from -12.3 to -41.0 ps
+if {$hold1 < $hold0 - 1.0 || $setup1 < $setup0 - 5.0 || $tns1 < $tns0 - 50.0
+    || $count1 > $count || $drvs1 > $drvs0
     || $clock_slew1 > $clock_slew0 + 2.0} {
     keep_eco "the result is worse ($verdict)"
 }

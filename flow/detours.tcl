@@ -190,93 +190,22 @@ proc slew_violating_iterms {file} {
     return $iterms
 }
 
-# Load pins with a long routed wire on failing setup paths, from the
-# checker's report: each data-path input pin of a path with negative slack
-# whose wire delay (the interconnect line of the report) is at least
-# delay_min ps. Pass-9 run 3's sign-off failed setup by 4.4 ps on one
-# path whose 66.7 ps wire ran from a placement buffer at the driver's end
-# to a gate 144 um away (runs/pass-9.rst, section 3.3).
-proc wire_delay_iterms {file delay_min} {
-    report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 \
-        -slack_max 0 -fields {input_pins} -digits 1 > $file
-    set iterms {}
-    set seen {}
-    set start ""
-    set data 0
-    set channel [open $file]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^Startpoint: (\S+)} $line -> start]} {
-            set data 0
-            continue
-        }
-        if {[string match "*data arrival time*" $line]} {
-            set data 0
-            continue
-        }
-        if {![regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+(\S+)\s+\(} $line -> delay time pin]} {
-            continue
-        }
-        # The data path begins at the startpoint's pin or port
-        if {$pin eq $start || [string first "$start/" $pin] == 0} {
-            set data 1
-            continue
-        }
-        if {!$data || $delay < $delay_min || [dict exists $seen $pin]} {
-            continue
-        }
-        set sta_pin [get_pins -quiet $pin]
-        if {![llength $sta_pin] || [get_property $sta_pin direction] ne "input"} {
-            continue
-        }
-        dict set seen $pin 1
-        set iterm [sta::sta_to_db_pin $sta_pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend iterms [list $iterm $delay]
-        }
-    }
-    close $channel
-    return $iterms
-}
-
-# Inserts the buffers; returns the new instances. The candidate pins
-# are taken net by net: a net's slew misses share one buffer if the
-# longest routed path to them runs at least ratio times the net's pin box
-# half perimeter, and its long wires on failing setup paths
-# (wire_delay_iterms) share one if the longest is at least min_um long and
-# the net has at most 8 pins. The buffer goes where that longest routed
-# path from the driver is half its length, and drives the group's pins.
-# Pass-9's first detour run gave each slew pin its own buffer and left 11
-# of one net's loads, 1.4 times its pin box away, unbuffered.
-proc buffer_detoured_nets {block master ratio delay_min min_um report} {
+# Inserts the buffers; returns the new instances. The slew misses are
+# taken net by net: a net's missing loads share one buffer if the longest
+# routed path to them runs at least ratio times the net's pin box half
+# perimeter. The buffer goes where that longest routed path from the
+# driver is half its length, and drives the net's missing loads. Pass-9's
+# first detour run gave each slew pin its own buffer and left 11 of one
+# net's loads, 1.4 times its pin box away, unbuffered.
+proc buffer_detoured_nets {block master ratio report} {
     set groups {}
     foreach iterm [slew_violating_iterms [file join $::reports detours_slew.txt]] {
-        dict lappend groups "slew [[$iterm getNet] getName]" [list $iterm ""]
-    }
-    if {$delay_min > 0} {
-        foreach entry [wire_delay_iterms [file join $::reports detours_wire.txt] $delay_min] {
-            lassign $entry iterm delay
-            dict lappend groups "wire [[$iterm getNet] getName]" [list $iterm $delay]
-        }
+        dict lappend groups [[$iterm getNet] getName] $iterm
     }
     set inserted {}
-    set done {}
     set index 0
-    dict for {key members} $groups {
-        lassign $key reason
-        set net [[lindex $members 0 0] getNet]
-        # A pin is buffered once, for its first reason
-        set pins {}
-        set delays {}
-        foreach member $members {
-            lassign $member iterm delay
-            if {![dict exists $done [$iterm getName]]} {
-                lappend pins $iterm
-                lappend delays $delay
-            }
-        }
-        if {![llength $pins]} {
-            continue
-        }
+    dict for {key pins} $groups {
+        set net [[lindex $pins 0] getNet]
         set names [lmap iterm $pins {$iterm getName}]
         set driver ""
         foreach other [$net getITerms] {
@@ -285,7 +214,7 @@ proc buffer_detoured_nets {block master ratio delay_min min_um report} {
             }
         }
         if {$driver eq ""} {
-            puts $report "[join $names {, }] ($reason): no driver, left"
+            puts $report "[join $names {, }]: no driver, left"
             continue
         }
         set segments [wire_segments $net]
@@ -298,7 +227,7 @@ proc buffer_detoured_nets {block master ratio delay_min min_um report} {
             }
         }
         if {![llength $longest]} {
-            puts $report "[join $names {, }] ($reason): no routed path, left"
+            puts $report "[join $names {, }]: no routed path, left"
             continue
         }
         set length [lindex $longest end 2]
@@ -307,19 +236,9 @@ proc buffer_detoured_nets {block master ratio delay_min min_um report} {
         set pin_count [llength [$net getITerms]]
         set figures [format "routed %.1f um for a %.1f um pin box, %d pins" \
             [expr {$length / 1000.0}] [expr {$half_perimeter / 1000.0}] $pin_count]
-        if {$reason eq "wire"} {
-            append figures [format ", wire up to %.1f ps" [tcl::mathfunc::max {*}$delays]]
-        }
-        # On a net with many loads the shared trunk up to the halfway
-        # point keeps its delay, and a buffer for a long wire may cost
-        # more than the half it saves
-        if {($reason eq "slew" && $length < $ratio * $half_perimeter)
-            || ($reason eq "wire" && ($length < $min_um * 1000.0 || $pin_count > 8))} {
-            puts $report "[join $names {, }] ($reason): $figures, left"
+        if {$length < $ratio * $half_perimeter} {
+            puts $report "[join $names {, }]: $figures, left"
             continue
-        }
-        foreach iterm $pins {
-            dict set done [$iterm getName] 1
         }
         lassign [point_along $longest [expr {$length / 2.0}]] x y
         set name "detour_buffer_$index"
@@ -335,7 +254,7 @@ proc buffer_detoured_nets {block master ratio delay_min min_um report} {
         }
         [$buffer findITerm Y] connect $out
         lappend inserted $buffer
-        puts $report [format "%s (%s): %s; %s at (%.2f, %.2f)" [join $names {, }] $reason $figures \
+        puts $report [format "%s: %s; %s at (%.2f, %.2f)" [join $names {, }] $figures \
             $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     }
     return $inserted
@@ -440,11 +359,11 @@ proc route_open_nets {block drc_file log_file} {
 # buffers, their placement with every other cell held, and a route of the
 # nets they change and of the nets at the ECO's router markers. Returns
 # the number of buffers and the number of marker nets routed again.
-proc fix_detours {block ratio delay_min min_um report} {
+proc fix_detours {block ratio report} {
     remove_fillers
     global_route -start_incremental
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::primary_vt]
-    set new [buffer_detoured_nets $block $master $ratio $delay_min $min_um $report]
+    set new [buffer_detoured_nets $block $master $ratio $report]
     puts "Detours: [llength $new] buffers"
     set markers [marker_nets $::reports/eco_drc.rpt]
     set touched {}
