@@ -8,7 +8,7 @@ Run table
 
 Every run that decided something is listed below, with its record.
 runs/signoff.csv is written by the sign-off command (`signoff run
-signoff/kerava_stbc.toml --record`), last by pass-9 run 3's sign-off. Timing is
+signoff/kerava_stbc.toml --record`), last by pass-10 run 3's sign-off. Timing is
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup
 uncertainty, from the placed database with estimated parasitics and ideal
 clocks unless the stage says otherwise. Area is standard-cell area without
@@ -737,3 +737,21 @@ macros.
      - 6
      - 14,487
      - pass-9.rst
+   * - pass-10 trials
+     - Routes of the ECO's marker nets on pass-9's ECO database (scratch, 3 to 8 threads; seven trials)
+     - 
+     - 
+     - 
+     - 
+     - 5 to 8 (t1, t5, t6); t3, t4, t7 stopped
+     - 
+     - pass-10.rst
+   * - pass-10 run 3
+     - Detour stage onward (commit cfc1e85) on pass-9's ECO database; SIGNOFF FAIL, 23 passed (electrical only on its stale slew row)
+     - -4.4 (sign-off, 1 endpoint)
+     - -4.4 (sign-off)
+     - +4.8 FF (final stage)
+     - 
+     - 5 markers, 2 shorts (sign-off)
+     - 
+     - pass-10.rst

@@ -46,9 +46,19 @@ before it runs as needed) and read back by `make views-check`;
 `make gds-image` draws the routed metal (runs/pass-9/layout.png). The
 integration datasheet is doc/integration.rst, written for release 1.0.
 
-The repository's head holds the flow of pass-9 run 3 (commit a05ef82)
-and one change not yet run in a pass: the ECO and detour stages read the
-extracted wires before the SDC as the final stage does (commit 0215f7c).
+Pass-10 (runs/pass-10.rst) ran the detour stage and everything after it
+again on pass-9's ECO database, at commit cfc1e85:
+
+    SIGNOFF FAIL kerava_stbc (not signed off): 23 passed; failed: electrical; open: routing, lvs, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Slew misses went from 25 to 0 (electrical failed only on its stale
+pending row, now removed); setup stays at -4.4 ps on the same endpoint;
+5 router markers (2 shorts, which LVS also fails) remain at the third
+slot's east edge, caused by an M5 strap 0.24 um from the macro's edge.
+A reloaded routed database now routes (DRT-1231 handled, DR-48). The
+floorplan fix for the markers (M5 straps at offset 0.9 um, DR-50) is on
+the head but not yet in a routed pass. The figures in the table below
+are pass-9 run 3's unless a row names pass-10.
 
 ## RTL freeze
 
@@ -103,7 +113,7 @@ figures are given beside them.
 | Output budgets | met | met | pass-9 run 3 sign-off |
 | Hold, routed and extracted | met at SS, TT and FF in both modes | met: +4.8 ps (pass-8: +2.3 ps) | pass-9 run 3 sign-off |
 | Global-route overflow | none | 0 on M2 to M7 | pass-9 |
-| Routing and DRC | no violation | 6 router markers after the ECO (4 on M4 at the third slot's east edge, shorts on M5 and M3); open (pass-8: 0). DRC pass on the 114 windows drawn | pass-9 run 3 sign-off |
+| Routing and DRC | no violation | pass-10 run 3: 5 markers at the third slot's east edge, 2 of them shorts; open. Pass-9 run 3: 6 router markers after the ECO (4 on M4 at the third slot's east edge, shorts on M5 and M3); open (pass-8: 0). DRC pass on the 114 windows drawn | pass-9 run 3 sign-off |
 | LVS | clean | 2 shorts (the router's); open (pass-8: pass; the kit has no LVS deck, metal and vias are traced to the cells' pins) | pass-9 run 3 sign-off |
 | RTL to netlist registers | every register equal | pass; 18 of 31,042 compare points rest on 20,000 random cycles (the tool's note) | pass-9 run 3 sign-off |
 | Gate-level simulation | every bench run passes | 24 of 24 | pass-9 run 3 sign-off |
@@ -111,7 +121,7 @@ figures are given beside them.
 | Static IR drop | at most 2% per rail | VDD 0.58%, VSS 0.52% | pass-9 run 3 sign-off |
 | Clock pin slew at TT | at most 60 ps | met at every register and SRAM clock pin (clocks check, 16 of 16) | pass-9 run 3 sign-off |
 | Port registers from the mean clock arrival | at most 44.5 ps at every corner | met at SS, TT and FF (clocks check) | pass-9 run 3 sign-off |
-| Slew | at most 320 ps | 25 pins over at SS, 13 at TT, 13 at FF, worst 447 ps at a symbol store scan enable; open (pass-8: 22 at SS, worst 621 ps) | pass-9 run 3 sign-off |
+| Slew | at most 320 ps | met at SS, TT and FF in both modes (pass-10 run 3: detour buffers, net by net); pass-9 run 3: 25 pins over at SS, worst 447 ps | pass-10 run 3 sign-off |
 | Lane cycles per pair (8 chains, 80 MHz) | at most 1,872 | 1,872 (one lane) | bench workload |
 | Phase latency after last pilot | at most 30 cycles | 27 | bench workload, back_to_back |
 | Last output after a pair's last tone | at most 2,250 cycles | 1,955 | bench workload |
