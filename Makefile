@@ -7,7 +7,9 @@ SHELL       := bash
 
 DESIGN_JSON ?= design.json
 FLOW_BUILD  ?= build/flow
-NUM_CORES   ?= 14
+# Results depend on the thread count and repeat at a fixed one: pass-11
+# ran from synthesis to sign-off at 8, and a make at 8 repeats it
+NUM_CORES   ?= 8
 
 include flow/config.mk
 
@@ -58,7 +60,7 @@ $(eval $(call stage_settings,cts,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BALAN
 $(eval $(call stage_settings,grt,GRT_REPAIR GRT_UPPER_ADJUSTMENT CLOCK_REFINE CLOCK_BALANCE_TOLERANCE_PS CLOCK_DELAY_CELL ROOT_REGISTERS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_SETUP_MARGIN_PS REPAIR_SLEW_MARGIN_PCT SLVT_TARGET_PCT MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call stage_settings,route,ROUTE_END_ITER))
 $(eval $(call stage_settings,eco,GRT_UPPER_ADJUSTMENT ECO_ESTIMATE_NEW_NETS ECO_LOCAL_ENABLES_UM ECO_LONG_NET_DRIVERS HOLD_SETUP_MARGIN_PS REPAIR_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS ECO_REPAIR_SETUP ECO_REPAIR_HOLD ECO_REPAIR_DESIGN ROUTE_END_ITER))
-$(eval $(call stage_settings,detour,ECO_DETOUR_BUFFERS ECO_DETOUR_RATIO GRT_UPPER_ADJUSTMENT ROUTE_END_ITER))
+$(eval $(call stage_settings,detour,ECO_DETOUR_BUFFERS ECO_DETOUR_RATIO GRT_UPPER_ADJUSTMENT ROUTE_END_ITER ECO_PORT_CLOCK_HIGH_PS ECO_PORT_CLOCK_LOW_PS ECO_DETOUR_HOLD ECO_DETOUR_HOLD_MARGIN_PS HOLD_SETUP_MARGIN_PS))
 $(eval $(call stage_settings,final,LEAKAGE_RECOVERY LEAKAGE_RECOVERY_LVT LEAKAGE_FIRST_PS LEAKAGE_MARGIN_PS FINAL_FLAVOUR_TIMING FINAL_SETUP_MARGIN_PS FINAL_HOLD_MARGIN_PS))
 
 FORCE:
@@ -118,7 +120,7 @@ $(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/enables.tcl flow/hold_trim.tcl flow/lon
 	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/8_eco.log > /dev/null
 	cat $(FLOW_REPORTS)/eco.txt
 
-$(DETOUR_DB): $(ECO_DB) flow/detour.tcl flow/detours.tcl flow/clock.tcl flow/repair.tcl $(FLOW_SDC) $(KIT_SCRIPTS) $(SETTINGS)/detour.vars
+$(DETOUR_DB): $(ECO_DB) flow/detour.tcl flow/detours.tcl flow/port_clock.tcl flow/clock.tcl flow/repair.tcl $(FLOW_SDC) $(KIT_SCRIPTS) $(SETTINGS)/detour.vars
 	rm -f $(FLOW_REPORTS)/detours_access.txt
 	for run in 1 2 3 4 5; do \
 	    $(STAGE_ENV) $(OPENROAD) flow/detour.tcl > $(FLOW_LOGS)/8_detours_$$run.log 2>&1; status=$$?; \

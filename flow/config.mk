@@ -138,6 +138,20 @@ export ROUTE_END_ITER       ?= 24
 # loads of one net routed 1.4 times its pin box.
 export ECO_DETOUR_BUFFERS   ?= 1
 export ECO_DETOUR_RATIO     ?= 1.0
+# In the same stage, on the routed parasitics: each clock leaf of a port
+# register later than ECO_PORT_CLOCK_HIGH_PS after the mean of clk at the
+# flow's slow corner loses the delay cells in front of it while its
+# earliest port register stays within ECO_PORT_CLOCK_LOW_PS before the
+# mean (flow/port_clock.tcl; 0: off). Pass-11's route left the FFT input
+# entry registers 43 to 82 ps late, and the sign-off's bar is 44.5 ps.
+export ECO_PORT_CLOCK_HIGH_PS ?= 20
+export ECO_PORT_CLOCK_LOW_PS  ?= 30
+# Then hold repair at this margin (1: on), whose cells are placed and
+# whose nets are drawn again with the buffers' nets. Pass-11's ECO was
+# rejected on setup and its route left one sign-off hold miss at FF
+# (-2.2 ps at a symbol store SRAM's data input).
+export ECO_DETOUR_HOLD      ?= 1
+export ECO_DETOUR_HOLD_MARGIN_PS ?= 3
 # Hold is lost from the repair's own figure to the extraction of the
 # ECO's new route: about 10 ps in release 1.0 (-3.3 ps after a 5 ps
 # margin) and 22 ps in pass-5 (-7.1 ps after 15 ps). A margin of 25 ps

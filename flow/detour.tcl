@@ -15,12 +15,19 @@
 # violations than the ECO's; otherwise the ECO's database goes on
 # unchanged. Pass-9's guard had no router figure and took a full route
 # with 210 violations.
+#
+# Ahead of the buffers, and routed with them: the clock leaves of port
+# registers later than ECO_PORT_CLOCK_HIGH_PS after the mean of clk lose
+# delay cells (flow/port_clock.tcl), and hold repair at a small margin
+# places its cells (ECO_DETOUR_HOLD). The guard also holds the port
+# registers' worst offset from the mean of clk to no more than 2 ps worse.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/detours.tcl
 source $flow_dir/clock.tcl
+source $flow_dir/port_clock.tcl
 load_stage 8_eco.odb
 
 set block [ord::get_db_block]
@@ -33,7 +40,9 @@ read_constraints $::env(FLOW_SDC)
 
 # A make started before the settings existed does not pass them, and the
 # stage then takes their defaults.
-foreach {name default} {ECO_DETOUR_BUFFERS 1 ECO_DETOUR_RATIO 1.5 GRT_UPPER_ADJUSTMENT 0.05} {
+foreach {name default} {ECO_DETOUR_BUFFERS 1 ECO_DETOUR_RATIO 1.5 GRT_UPPER_ADJUSTMENT 0.05
+                         ECO_PORT_CLOCK_HIGH_PS 0 ECO_PORT_CLOCK_LOW_PS 30 ECO_DETOUR_HOLD 0
+                         ECO_DETOUR_HOLD_MARGIN_PS 0 HOLD_SETUP_MARGIN_PS 0} {
     if {![info exists ::env($name)]} {
         puts "Detours: $name not set, taken as $default"
         set ::env($name) $default
@@ -64,12 +73,24 @@ set tns0 [sta::total_negative_slack -max -corner slow]
 if {!$::env(ECO_DETOUR_BUFFERS)} {
     keep_eco "the stage is off"
 }
-# The ECO's router violations, from its report
+# The ECO's router violations and markers, from its reports. An ECO that
+# kept the routed database leaves the route stage's: pass-11's ECO was
+# rejected, and this stage then stopped on the missing figure and left
+# 84 slew pins at SS to the sign-off.
 set drvs0 ""
+set drc_file $reports/eco_drc.rpt
 if {[file exists $reports/eco_route.txt]} {
     set handle [open $reports/eco_route.txt]
-    regexp {Router violations +([0-9]+)} [read $handle] -> drvs0
+    set text [read $handle]
     close $handle
+    regexp {Router violations +([0-9]+)} $text -> drvs0
+    if {$drvs0 eq "" && [string match "*the routed database stands*" $text]
+        && [file exists $reports/route.txt]} {
+        set handle [open $reports/route.txt]
+        regexp {Router violations +([0-9]+)} [read $handle] -> drvs0
+        close $handle
+        set drc_file $reports/route_drc.rpt
+    }
 }
 if {$drvs0 eq ""} {
     keep_eco "the ECO's router violations are not in its report"
@@ -78,18 +99,21 @@ set hold0 [sta::worst_slack -min]
 # The route of the nets on a stopped pin's cell can take a clock leaf
 # with it
 set clock_slew0 [clock_pin_slew clk]
+# Port registers against the mean of clk (flow/port_clock.tcl)
+lassign [port_spread $block] port_early0 port_late0
 
 set report [open $reports/detours.txt a]
 puts $report "Slew misses before: $count"
 puts $report [format "Setup at the slow corner before: %.1f ps" $setup0]
-if {[catch {fix_detours $block $::env(ECO_DETOUR_RATIO) $report} result]} {
+puts $report "Router violations before: $drvs0 ([file tail $drc_file])"
+if {[catch {fix_detours $block $::env(ECO_DETOUR_RATIO) $report $drc_file} result]} {
     close $report
     keep_eco "detailed routing stopped ([lindex [split $result \n] 0])"
 }
 close $report
-lassign $result buffers markers stopped
-if {!$buffers && !$markers} {
-    keep_eco "no buffer to insert and no marker to route again"
+lassign $result buffers markers stopped redrawn
+if {!$buffers && !$markers && !$redrawn} {
+    keep_eco "no buffer to insert, no clock leaf trimmed and no marker to route again"
 }
 # A stop with DRT-1231: the stage runs again (the Makefile's loop, exit
 # status 3) with that cell's nets routed from the start, up to four cells
@@ -115,8 +139,10 @@ set hold1 [sta::worst_slack -min]
 set count1 [sta::max_slew_violation_count]
 set drvs1 [detailed_route_num_drvs]
 set clock_slew1 [clock_pin_slew clk]
-set verdict [format "%d buffers, %d marker nets, slew misses %d to %d, setup %.1f to %.1f ps (TNS %.1f to %.1f ps), hold %.1f to %.1f ps, clock pin slew %.1f to %.1f ps, router violations %d to %d" \
-    $buffers $markers $count $count1 $setup0 $setup1 $tns0 $tns1 $hold0 $hold1 $clock_slew0 $clock_slew1 $drvs0 $drvs1]
+lassign [port_spread $block] port_early1 port_late1
+set verdict [format "%d cells placed, %d marker nets, %d nets drawn again, slew misses %d to %d, setup %.1f to %.1f ps (TNS %.1f to %.1f ps), hold %.1f to %.1f ps, clock pin slew %.1f to %.1f ps, port registers %+.1f/%+.1f to %+.1f/%+.1f ps from the mean of clk, router violations %d to %d" \
+    $buffers $markers $redrawn $count $count1 $setup0 $setup1 $tns0 $tns1 $hold0 $hold1 $clock_slew0 $clock_slew1 \
+    $port_early0 $port_late0 $port_early1 $port_late1 $drvs0 $drvs1]
 set report [open $reports/detours.txt a]
 puts $report "Detours: $verdict"
 close $report
@@ -129,6 +155,7 @@ puts "Detours: $verdict"
 # worst slack as it was and took a path below it from -12.3 to -41.0 ps
 if {$hold1 < $hold0 - 3.0 || $setup1 < $setup0 - 5.0 || $tns1 < $tns0 - 50.0
     || $count1 > $count || $drvs1 > $drvs0
-    || $clock_slew1 > $clock_slew0 + 2.0} {
+    || $clock_slew1 > $clock_slew0 + 2.0
+    || max($port_late1, -$port_early1) > max($port_late0, -$port_early0) + 2.0} {
     keep_eco "the result is worse ($verdict)"
 }

@@ -359,17 +359,55 @@ proc route_open_nets {block drc_file log_file} {
 # buffers, their placement with every other cell held, and a route of the
 # nets they change and of the nets at the ECO's router markers. Returns
 # the number of buffers and the number of marker nets routed again.
-proc fix_detours {block ratio report} {
+proc fix_detours {block ratio report drc_file} {
     remove_fillers
     global_route -start_incremental
+    set touched {}
+    set moved {}
+    # Port register leaves later than the bound lose delay cells
+    # (flow/port_clock.tcl)
+    if {$::env(ECO_PORT_CLOCK_HIGH_PS) > 0} {
+        lassign [trim_port_leaves $block $::env(ECO_PORT_CLOCK_HIGH_PS) $::env(ECO_PORT_CLOCK_LOW_PS) $report] \
+            trimmed nets
+        foreach name $nets {
+            dict set touched $name 1
+        }
+        puts "Detours: $trimmed clock delay cells removed in front of port register leaves"
+    }
+    # Hold repair with a small margin, after the leaves have moved; its
+    # new and resized cells are placed and their nets drawn again
+    if {$::env(ECO_DETOUR_HOLD)} {
+        set before {}
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] [[$inst getMaster] getName]
+        }
+        repair_timing -hold -hold_margin $::env(ECO_DETOUR_HOLD_MARGIN_PS) \
+            -setup_margin $::env(HOLD_SETUP_MARGIN_PS) -max_buffer_percent 2 -verbose
+        set changed 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+                lappend moved $inst
+                incr changed
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        dict set touched [$net getName] 1
+                    }
+                }
+            }
+        }
+        puts $report "Hold repair at a $::env(ECO_DETOUR_HOLD_MARGIN_PS) ps margin: $changed cells new or resized"
+        puts "Detours: hold repair, $changed cells new or resized"
+    }
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::primary_vt]
     set new [buffer_detoured_nets $block $master $ratio $report]
     puts "Detours: [llength $new] buffers"
-    set markers [marker_nets $::reports/eco_drc.rpt]
-    set touched {}
+    set markers [marker_nets $drc_file]
     foreach inst $new {
         dict set touched [[[$inst findITerm A] getNet] getName] 1
     }
+    set new [concat $new $moved]
     if {[llength $new]} {
         set held {}
         foreach inst [$block getInsts] {
@@ -393,9 +431,9 @@ proc fix_detours {block ratio report} {
     foreach name [concat [dict keys $touched] $markers] {
         destroy_wire $block $name
     }
-    if {![llength $new] && ![llength $markers]} {
+    if {![llength $new] && ![llength $markers] && ![dict size $touched]} {
         place_fill
-        return {0 0 ""}
+        return {0 0 "" 0}
     }
     # The cells at which earlier runs of the stage stopped
     foreach cell [access_cells $::reports/detours_access.txt] {
@@ -407,5 +445,5 @@ proc fix_detours {block ratio report} {
     if {$stopped eq ""} {
         puts $report [format "Router violations  %d after the detour buffers' route" [detailed_route_num_drvs]]
     }
-    return [list [llength $new] [llength $markers] $stopped]
+    return [list [llength $new] [llength $markers] $stopped [dict size $touched]]
 }
