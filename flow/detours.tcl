@@ -182,7 +182,11 @@ proc slew_violating_iterms {file} {
             continue
         }
         set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        # Load pins only: pass-11 run 2 moved 13 nets' drivers, whose own
+        # output slew was over, onto their buffers' outputs, and left the
+        # buffers' inputs undriven (structure, equivalence and the power
+        # workload failed in its sign-off)
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [$iterm isInputSignal]} {
             lappend iterms $iterm
         }
     }

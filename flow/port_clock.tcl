@@ -13,16 +13,21 @@
 # that drives a port register later than the bound loses the project's
 # own delay cells in front of it, nearest the leaf first, while its
 # latest port register stays later than the bound and its earliest stays
-# within the lower bound.
+# within the lower bound; a late leaf without such cells takes its clock
+# from higher up its chain of buffers.
 
-# Registers of clk with a path from an FFT or demapper input port or to a
-# demapper or FFT output port, through logic cells only (names as the
-# database holds them)
+# Registers of clk with a path from an FFT, demapper or scan data input
+# port or to a demapper, FFT or scan output port, through logic cells only
+# (names as the database holds them). The scan chains' first and last
+# flops count: run 2 of pass-11 left one of them, a symbol store stream
+# register on a leaf without delay cells, 57.1 ps after the mean in the
+# sign-off.
 proc port_registers {block} {
     set registers {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
-        if {![string match fft_* $name] && ![string match dm_* $name]} {
+        if {![string match fft_* $name] && ![string match dm_* $name]
+            && ![string match scan_in* $name] && ![string match scan_out* $name]} {
             continue
         }
         set input [expr {[$bterm getIoType] eq "INPUT"}]
@@ -134,8 +139,27 @@ proc trim_port_leaves {block high low report} {
             dict set redraw [$in_net getName] 1
             incr removed
         }
-        puts $report [format "%s: port registers %+.1f to %+.1f ps, %d delay cells removed (%.1f ps): %s" \
-            $leaf $earliest $latest [llength $cells] $gone [join $cells {, }]]
+        # A leaf without such cells takes its clock from higher up its
+        # chain of buffers, as far as its earliest port register may go
+        # (advance_clock_input stops within 10 ps past the shift asked)
+        set advanced 0.0
+        if {![llength $cells]} {
+            set shift [expr {$earliest + $low - 10.0}]
+            if {$shift > 5.0} {
+                set old [[$input getNet] getName]
+                set advanced [advance_clock_input $block $inst $shift]
+                if {$advanced > 0.0} {
+                    dict set redraw [[$input getNet] getName] 1
+                    # The net it left keeps a branch to the leaf
+                    if {[$block findNet $old] ne "NULL"} {
+                        dict set redraw $old 1
+                    }
+                    incr removed
+                }
+            }
+        }
+        puts $report [format "%s: port registers %+.1f to %+.1f ps, %d delay cells removed (%.1f ps), advanced %.1f ps: %s" \
+            $leaf $earliest $latest [llength $cells] $gone $advanced [join $cells {, }]]
     }
     puts $report "Port clock leaves: $late leaves later than the bound, $removed delay cells removed"
     return [list $removed [dict keys $redraw]]
