@@ -140,6 +140,14 @@ set count1 [sta::max_slew_violation_count]
 set drvs1 [detailed_route_num_drvs]
 set clock_slew1 [clock_pin_slew clk]
 lassign [port_spread $block] port_early1 port_late1
+# Every net keeps one driver
+set faults [driver_faults $block]
+if {[llength $faults]} {
+    set report [open $reports/detours.txt a]
+    puts $report "Nets without a driver or with more than one: [join $faults {, }]"
+    close $report
+    keep_eco "[llength $faults] nets without a driver or with more than one"
+}
 set verdict [format "%d cells placed, %d marker nets, %d nets drawn again, slew misses %d to %d, setup %.1f to %.1f ps (TNS %.1f to %.1f ps), hold %.1f to %.1f ps, clock pin slew %.1f to %.1f ps, port registers %+.1f/%+.1f to %+.1f/%+.1f ps from the mean of clk, router violations %d to %d" \
     $buffers $markers $redrawn $count $count1 $setup0 $setup1 $tns0 $tns1 $hold0 $hold1 $clock_slew0 $clock_slew1 \
     $port_early0 $port_late0 $port_early1 $port_late1 $drvs0 $drvs1]

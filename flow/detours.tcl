@@ -451,3 +451,36 @@ proc fix_detours {block ratio report drc_file} {
     }
     return [list [llength $new] [llength $markers] $stopped [dict size $touched]]
 }
+
+# Signal nets with loads and no driver, or with more than one driver
+# (output pins of cells and input ports count as drivers). Pass-11 run 2's
+# buffers left 13 of each, which its guard did not read and the sign-off
+# found in structure, equivalence and gate-level simulation.
+proc driver_faults {block} {
+    set faults {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set drivers 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                incr drivers
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                incr drivers
+            } else {
+                incr loads
+            }
+        }
+        if {$drivers > 1 || ($drivers == 0 && $loads > 0)} {
+            lappend faults [format "%s (%d drivers, %d loads)" [$net getName] $drivers $loads]
+        }
+    }
+    return $faults
+}
