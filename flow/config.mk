@@ -138,6 +138,10 @@ export ROUTE_END_ITER       ?= 24
 # loads of one net routed 1.4 times its pin box.
 export ECO_DETOUR_BUFFERS   ?= 1
 export ECO_DETOUR_RATIO     ?= 1.0
+# The slew the buffers are chosen at (ps), under the 320 ps limit, since
+# the sign-off's slews run up to about 11% over the flow's (pass-11 run
+# 3: 315.4 ps in the flow, 351 ps in the sign-off, the one pin left)
+export ECO_DETOUR_SLEW_PS   ?= 285
 # In the same stage, on the routed parasitics: each clock leaf of a port
 # register later than ECO_PORT_CLOCK_HIGH_PS after the mean of clk at the
 # flow's slow corner loses the delay cells in front of it while its

@@ -40,7 +40,7 @@ read_constraints $::env(FLOW_SDC)
 
 # A make started before the settings existed does not pass them, and the
 # stage then takes their defaults.
-foreach {name default} {ECO_DETOUR_BUFFERS 1 ECO_DETOUR_RATIO 1.5 GRT_UPPER_ADJUSTMENT 0.05
+foreach {name default} {ECO_DETOUR_BUFFERS 1 ECO_DETOUR_RATIO 1.5 GRT_UPPER_ADJUSTMENT 0.05 ECO_DETOUR_SLEW_PS 320
                          ECO_PORT_CLOCK_HIGH_PS 0 ECO_PORT_CLOCK_LOW_PS 30 ECO_DETOUR_HOLD 0
                          ECO_DETOUR_HOLD_MARGIN_PS 0 HOLD_SETUP_MARGIN_PS 0} {
     if {![info exists ::env($name)]} {
@@ -67,6 +67,10 @@ if {![file exists $reports/detours_access.txt]} {
     set report [open $reports/detours.txt w]
     close $report
 }
+# A design limit of 320 ps, the kit's default, as the buffer selection
+# leaves it (flow/detours.tcl); the kit's cells with a larger limit of
+# their own are then counted at 320 ps too, before and after
+set_max_transition 320 [current_design]
 set count [sta::max_slew_violation_count]
 set setup0 [sta::worst_slack -max -corner slow]
 set tns0 [sta::total_negative_slack -max -corner slow]

@@ -170,7 +170,15 @@ proc iterm_centre {iterm} {
 # Load pins over the slew limit, from the checker's report, as database
 # terminals
 proc slew_violating_iterms {file} {
+    # The selection takes pins over ECO_DETOUR_SLEW_PS, under the kit's
+    # 320 ps (its default_max_transition, the sign-off's bar), and the
+    # checks after it go back to a design limit of 320 ps, which the
+    # stage also sets before its first count: pass-11 run 3 left one pin
+    # that the flow had at 315.4 ps on the ECO's database and the sign-off
+    # at 351 ps (u_pilot_tracker/digits_i[11]_reg/D)
+    set_max_transition $::env(ECO_DETOUR_SLEW_PS) [current_design]
     report_check_types -max_slew -violators > $file
+    set_max_transition 320 [current_design]
     set iterms {}
     set channel [open $file]
     foreach line [split [read $channel] \n] {
