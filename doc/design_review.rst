@@ -577,4 +577,42 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
        clearance to the straps, at least 0.6 um (flow/grid.tcl,
        flow/check_floorplan.tcl)
      - Floorplan check on pass-9's floorplan (fails, 0.24 um) and on the
-       new one (passes, 0.84 um); not yet in a routed pass
+       new one (passes, 0.84 um); pass-11 run 1, the first routed pass with
+       the new grid: no router marker, routing and LVS pass in its sign-off
+       (runs/pass-11.rst, section 1)
+   * - DR-51
+     - The tree is balanced on placement estimates and again on
+       global-route wires, and the route moved leaves after that: pass-11's
+       route left the 384 FFT input entry registers 43 to 82 ps after the
+       mean of clk, each below three or four delay cells of the global-route
+       refinement, and the sign-off found 379 of 540 port registers over
+       44.5 ps at SS
+     - Serious
+     - On the routed parasitics the detour stage removes delay cells in
+       front of each clock leaf whose latest port register is more than
+       20 ps late, or takes a leaf without such cells from higher up its
+       buffer chain, within 30 ps early (flow/port_clock.tcl,
+       ECO_PORT_CLOCK_HIGH_PS, ECO_PORT_CLOCK_LOW_PS); the port register
+       list covers the FFT, demapper and scan data ports. The stage's
+       guard holds the port registers' worst offset
+     - Pass-11 runs 2 and 3 (runs/pass-11.rst, sections 3 and 4)
+   * - DR-52
+     - An ECO rejected by its guard left no router figure in its report,
+       and the detour stage stopped on the missing figure: pass-11's 84
+       slew pins at SS and its one hold miss at FF reached the sign-off
+     - Moderate
+     - The detour stage reads the route stage's figure and markers when
+       the ECO kept the routed database, and repairs hold at a 3 ps margin
+       with its other cells (ECO_DETOUR_HOLD)
+     - Pass-11 runs 2 and 3 (runs/pass-11.rst)
+   * - DR-53
+     - The detour stage's slew buffers took every pin of the slew report
+       on a net, its driver too when the driver's own slew was over: pass-11
+       run 2 left 13 buffers with undriven inputs and 13 nets with two
+       drivers, and its sign-off failed structure, equivalence and
+       gate-level simulation
+     - Serious
+     - Load pins only are moved; the stage's guard keeps the ECO's database
+       if any signal net has no driver or more than one (driver_faults in
+       flow/detours.tcl), seen failing on run 2's database (26 nets)
+     - Pass-11 run 3 (runs/pass-11.rst, section 4)

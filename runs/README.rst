@@ -8,7 +8,7 @@ Run table
 
 Every run that decided something is listed below, with its record.
 runs/signoff.csv is written by the sign-off command (`signoff run
-signoff/kerava_stbc.toml --record`), last by pass-10 run 3's sign-off. Timing is
+signoff/kerava_stbc.toml --record`), last by pass-11 run 3's sign-off. Timing is
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup
 uncertainty, from the placed database with estimated parasitics and ideal
 clocks unless the stage says otherwise. Area is standard-cell area without
@@ -755,3 +755,30 @@ macros.
      - 5 markers, 2 shorts (sign-off)
      - 
      - pass-10.rst
+   * - pass-11 run 1
+     - Full pass at 8 threads, synthesis to sign-off (commit 8da97b7 with the detour files of cfc1e85, new M5 grid): ECO rejected, detour stage stopped; SIGNOFF FAIL, 22 passed (hold FF -2.2 ps, port registers 80.4 ps at SS, 84 slew pins; routing and LVS clean)
+     - +6.5 (sign-off)
+     - 0 (sign-off)
+     - -2.2 FF (sign-off)
+     - 0
+     - 0
+     - 14,233
+     - pass-11.rst
+   * - pass-11 run 2
+     - Detour stage onward at commit 40250f7 on run 1's ECO database: port clock trim, hold repair; sign-off found 13 buffers with undriven inputs (structure, equivalence, gate-level simulation failed); stopped after DRC
+     - met (sign-off)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - pass-11.rst
+   * - pass-11 run 3
+     - Detour stage onward at commit a99114b on run 1's ECO database; SIGNOFF FAIL, 23 passed: one slew pin at SS (351 ps) and the stale rows of routing, LVS and setup; port registers 38.3 ps at SS; power windows fail (idle 17.1%, partial 50.0%)
+     - +7.2 (sign-off)
+     - 0 (sign-off)
+     - +5.3 FF (sign-off)
+     - 0
+     - 0
+     - 14,236
+     - pass-11.rst

@@ -9,56 +9,45 @@ one flat ASAP7 macro with a 1.125 GHz core clock (889 ps), a 562.5 MHz
 AXI4-Lite register interface and eight single-port SRAMs, in an outline with a
 notch that holds the FFT.
 
-![Units, SRAMs, notch and pin edges of pass-9](runs/pass-9/units.png)
+![Units, SRAMs, notch and pin edges of pass-11 run 3](runs/pass-11/units.png)
 
-The block is **not signed off**. The latest full run is pass-9
-(runs/pass-9.rst): one `make signoff` at 12 threads on pass-8's detailed
-placement, rebuilt from the tree stage with the flow of commits 4d110ee
-and 31959f2 up to the ECO; it ended in three runs from the detour stage,
-the last (run 3) with the final stage and everything after it from
-commit a05ef82. Its sign-off's verdict:
+The block is **not signed off**. The latest full run is pass-11
+(runs/pass-11.rst): one `make signoff` at 8 threads from synthesis, with
+the new M5 grid (commit 8da97b7 and the detour stage of cfc1e85, run 1),
+then the detour stage and everything after it again on run 1's ECO
+database at commit a99114b (run 3). Run 3's sign-off:
 
-    SIGNOFF FAIL kerava_stbc (not signed off): 23 passed; failed: routing, lvs, slack; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL kerava_stbc (not signed off): 23 passed; failed: routing, lvs, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Setup misses by 4.4 ps at one endpoint (the channel estimator's
-wide_write register to the symbol store's unit gate enable), and the
-ECO's full route left 6 router markers at the third slot's east edge and
-at one cell, 2 of them shorts, which fail routing and LVS; pass-8 had met
-setup (+15.3 ps) and had no marker. Slew is open on 25 pins at SS. Each
-is listed in `signoff/pending` with its figure, cause and attempts, and
+Routing, LVS and slack failed only because their pending rows had become
+stale: the route left no marker and no short (the M5 strap fix, DR-50),
+setup is met at every corner (+7.2 ps at SS) and hold too (+5.3 ps at FF);
+those rows are removed. Electrical fails on one pin over the slew limit
+at SS (`u_pilot_tracker/digits_i[11]_reg/D`, 351 ps), which the flow timed
+under the limit; it is a pending row. The port registers, 80.4 ps from
+the mean clock arrival after run 1's route, are 38.3 ps from it (the
+detour stage now takes delay cells out in front of late port register
+leaves, DR-51). Of the project's own scripts, the power windows fail:
+idle 17.1% and partial load 50.0% of full load (limits 15% and 45%;
+pass-9 had 14.0% and 47.7% with a tree 35 ps earlier). Each open item is
+listed in `signoff/pending` with its figure, cause and attempts, and
 release 1.0 (commit 70b7c29, runs/release-1.0.rst) remains the release.
 
-Pass-9 against pass-8: partial-load power 49.7% to 47.7% of full load
-(limit 45%; the builder's delay chains on the delay cell with a fresh
-estimate, DR-43, and LVT cells with slack to RVT, DR-44), idle 13.3% to
-14.0% (met), SLVT 7.9%, `clk` skew at SS 228.7 to 149.3 ps, hold +4.8 ps.
-Found and fixed on the way: the final stage read the SDC before the
-extracted wires and so took another port-budget reference than the
-sign-off (run 2's FFT input paths at -7.4 ps, which its final stage did
-not see); the detour stage's guard read no router figure (DR-46); clock
-gates were left out of the final flavour step (DR-47). Open beyond the
-pending rows: a routed database of this pass, once reloaded, cannot be
-routed again (DRT-1231 with no change made), which blocks the detour
-stage and any routing ECO after the ECO stage.
+Found and fixed on the way (runs/pass-11.rst, review table DR-51 to
+DR-53): the detour stage stopped when the ECO had been rejected and so
+left run 1's 84 slew pins and its hold miss; and its slew buffers, in
+run 2, moved 13 nets' drivers onto their own outputs, which the sign-off's
+structure, equivalence and gate-level simulation checks caught; the
+stage's guard now refuses a net with no driver or two. A run 4 with the
+detour buffers chosen at 285 ps (commit c1fbe2c) was started for the last
+slew pin; its result is not in this landing.
 
 The views are rebuilt from this checkout by `make views` (every flow stage
 before it runs as needed) and read back by `make views-check`;
-`make gds-image` draws the routed metal (runs/pass-9/layout.png). The
+`make gds-image` draws the routed metal (runs/pass-11/layout.png). The
 integration datasheet is doc/integration.rst, written for release 1.0.
-
-Pass-10 (runs/pass-10.rst) ran the detour stage and everything after it
-again on pass-9's ECO database, at commit cfc1e85:
-
-    SIGNOFF FAIL kerava_stbc (not signed off): 23 passed; failed: electrical; open: routing, lvs, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-
-Slew misses went from 25 to 0 (electrical failed only on its stale
-pending row, now removed); setup stays at -4.4 ps on the same endpoint;
-5 router markers (2 shorts, which LVS also fails) remain at the third
-slot's east edge, caused by an M5 strap 0.24 um from the macro's edge.
-A reloaded routed database now routes (DRT-1231 handled, DR-48). The
-floorplan fix for the markers (M5 straps at offset 0.9 um, DR-50) is on
-the head but not yet in a routed pass. The figures in the table below
-are pass-9 run 3's unless a row names pass-10.
+The flow's results depend on the thread count; `make` runs at 8 threads
+(`NUM_CORES`), pass-11's count.
 
 ## RTL freeze
 
@@ -99,48 +88,48 @@ and a notch of 40% by 35% of it, and is set in `flow/config.mk`:
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
 Timing is at SS with 5% OCV and 27 ps of setup uncertainty. Sign-off
-figures are those of pass-9 run 3, the latest full run (`make signoff`
-at 12 threads; tree stage to ECO from commits 4d110ee and 31959f2, the
-final stage and after from commit a05ef82; runs/pass-9.rst). Pass-8's
-figures are given beside them.
+figures are those of pass-11 run 3, the latest full run (`make signoff`
+at 8 threads from synthesis at commit 8da97b7 with the detour stage of
+cfc1e85, run 1; the detour stage and after again at commit a99114b, run
+3; runs/pass-11.rst). Pass-9 run 3's figures are given beside them.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, placed | within 5% of 889 ps (-44 ps) | WNS -64.5 ps after detailed placement, ideal clocks (pass-8's placement, reused) | pass-8 |
-| Core clock, after the tree | 889 ps at SS | WNS -31.0 ps after repair (pass-8: -13.1 ps) | pass-9 |
-| Core clock, global route | 889 ps at SS | WNS -19.1 ps after repair, no overflow (pass-8: -35.4 ps) | pass-9 |
-| Core clock, routed and extracted | 889 ps at SS, TT and FF | -4.4 ps at SS on one endpoint (the channel estimator's wide_write register to the symbol store's gate enable); open (pass-8: +15.3 ps). The routed database before the ECO: -75.0 ps, TNS -624.6 ps; after the ECO's route -55.5 ps; after the final stage's flavour steps -4.4 ps | pass-9 run 3 sign-off |
-| Output budgets | met | met | pass-9 run 3 sign-off |
-| Hold, routed and extracted | met at SS, TT and FF in both modes | met: +4.8 ps (pass-8: +2.3 ps) | pass-9 run 3 sign-off |
-| Global-route overflow | none | 0 on M2 to M7 | pass-9 |
-| Routing and DRC | no violation | pass-10 run 3: 5 markers at the third slot's east edge, 2 of them shorts; open. Pass-9 run 3: 6 router markers after the ECO (4 on M4 at the third slot's east edge, shorts on M5 and M3); open (pass-8: 0). DRC pass on the 114 windows drawn | pass-9 run 3 sign-off |
-| LVS | clean | 2 shorts (the router's); open (pass-8: pass; the kit has no LVS deck, metal and vias are traced to the cells' pins) | pass-9 run 3 sign-off |
-| RTL to netlist registers | every register equal | pass; 18 of 31,042 compare points rest on 20,000 random cycles (the tool's note) | pass-9 run 3 sign-off |
-| Gate-level simulation | every bench run passes | 24 of 24 | pass-9 run 3 sign-off |
-| Reset synchronizers | first stage feeds one flop | pass | pass-9 run 3 sign-off |
-| Static IR drop | at most 2% per rail | VDD 0.58%, VSS 0.52% | pass-9 run 3 sign-off |
-| Clock pin slew at TT | at most 60 ps | met at every register and SRAM clock pin (clocks check, 16 of 16) | pass-9 run 3 sign-off |
-| Port registers from the mean clock arrival | at most 44.5 ps at every corner | met at SS, TT and FF (clocks check) | pass-9 run 3 sign-off |
-| Slew | at most 320 ps | met at SS, TT and FF in both modes (pass-10 run 3: detour buffers, net by net); pass-9 run 3: 25 pins over at SS, worst 447 ps | pass-10 run 3 sign-off |
+| Core clock, placed | within 5% of 889 ps (-44 ps) | WNS -32.6 ps after detailed placement, ideal clocks | pass-11 run 1 |
+| Core clock, after the tree | 889 ps at SS | WNS -90.3 ps after repair (pass-9: -31.0 ps) | pass-11 run 1 |
+| Core clock, global route | 889 ps at SS | WNS -20.8 ps after repair, no overflow (pass-9: -19.1 ps) | pass-11 run 1 |
+| Core clock, routed and extracted | 889 ps at SS, TT and FF | met: +7.2 ps at SS, +123.8 ps at TT, +170.8 ps at FF (pass-9 run 3: -4.4 ps). The flow's own view: -100.5 ps on the routed database, -61.1 ps after the detour stage, +7.2 ps after the final stage's flavour steps | pass-11 run 3 sign-off |
+| Output budgets | met | met | pass-11 run 3 sign-off |
+| Hold, routed and extracted | met at SS, TT and FF in both modes | met: +5.3 ps at FF, +9.9 ps at TT, +16.9 ps at SS (pass-11 run 1: -2.2 ps at FF; pass-9 run 3: +4.8 ps) | pass-11 run 3 sign-off |
+| Global-route overflow | none | 0 on M2 to M7 | pass-11 run 1 |
+| Routing and DRC | no violation | 0 router markers after the detour stage's route (pass-10 run 3: 5 at the third slot's east edge); DRC pass on the 114 windows drawn | pass-11 run 3 sign-off |
+| LVS | clean | pass (the kit has no LVS deck; metal and vias are traced to the cells' pins) (pass-10 run 3: 2 shorts) | pass-11 run 3 sign-off |
+| RTL to netlist registers | every register equal | pass; 18 of 31,042 compare points rest on 20,000 random cycles (the tool's note) | pass-11 run 3 sign-off |
+| Gate-level simulation | every bench run passes | 24 of 24 | pass-11 run 3 sign-off |
+| Reset synchronizers | first stage feeds one flop | pass | pass-11 run 3 sign-off |
+| Static IR drop | at most 2% per rail | VDD 0.58%, VSS 0.57% | pass-11 run 3 sign-off |
+| Clock pin slew at TT | at most 60 ps | met, worst 50.6 ps at every register and SRAM clock pin (clocks check, 16 of 16) | pass-11 run 3 sign-off |
+| Port registers from the mean clock arrival | at most 44.5 ps at every corner | met: 38.3 ps at SS, 33.8 ps at TT, 35.7 ps at FF (pass-11 run 1: 80.4 ps at SS, 379 of 540 over) | pass-11 run 3 sign-off |
+| Slew | at most 320 ps | 1 pin over at SS in both modes, `u_pilot_tracker/digits_i[11]_reg/D` at 351 ps; open. TT and FF met (pass-11 run 1: 84 pins at SS; pass-10 run 3: 0) | pass-11 run 3 sign-off |
 | Lane cycles per pair (8 chains, 80 MHz) | at most 1,872 | 1,872 (one lane) | bench workload |
 | Phase latency after last pilot | at most 30 cycles | 27 | bench workload, back_to_back |
 | Last output after a pair's last tone | at most 2,250 cycles | 1,955 | bench workload |
-| Coverage, main bench | 90% of lines and branches | 92.8% lines, 94.7% branches | pass-9 run 3 sign-off |
-| Mutants, main bench alone | 85% at a release | 86.7% (26 of 30) | pass-9 run 3 sign-off |
-| Placed cells | about 96,000 (spec 10, corrected) | 96,234 synthesized, 109,117 after the ECO | pass-9 |
-| Utilization of the notched core | 53% at placement | 56.5% after the final stage | pass-9 run 3 own figures |
-| SLVT share | at most 28% of cells | 7.9% after the final stage (24.0% before its leakage step) | pass-9 run 3 own figures |
-| Gated flops | at least 90% (plan 98%) | 99.90% | pass-9 run 3 own figures |
-| Insertion delay and skew, `clk` | reported | SS 516.4 to 665.7 ps (skew 149.3), TT 381.8 to 492.4 (110.6), FF 308.2 to 394.9 (86.7) (pass-8 SS skew 228.7) | pass-9 run 3 own figures |
-| Insertion delay and skew, `aclk` | reported | SS 593.4 to 628.4 ps (35.0), TT 417.5 to 437.4 (19.9), FF 314.7 to 332.7 (18.1) | pass-9 run 3 own figures |
-| Hold buffers after the tree | at most 2,000 (spec 7) | 7,583 at the tree stage, 178 at global route, 2,093 in the ECO; open (pass-8: 7,411, 561, 2,141) | pass-9 |
-| Standard-cell power, full load at TT | reported | 3.70 mW (standard cells, own power windows) | pass-9 run 3 |
-| Idle and partial-load power | at most 15% and 45% of full load | 0.520 mW (14.0%, met) and 1.767 mW (47.7%, open) of 3.704 mW (pass-8: 13.3% and 49.7%) | pass-9 run 3 power windows |
-| SRAM power at TT, full, idle and partial load | reported, estimate | 27.24, 25.03 and 26.07 mW on the typical-only Liberty | pass-9 run 3 power windows |
-| Scan shift, eight chains | every chain shifts | all eight pass on the final netlist | pass-9 run 3 |
-| Four-state reset | no control output unknown after reset | pass | pass-9 run 3 (make xcheck) |
-| CI time | aim of 20 minutes | 17 minutes 29 s on a clean clone of 40570b4 with nothing beside it ("ci: 6 passed, 0 failed") | CI |
-| Hand-off views | build and read back | VIEWS PASS (LEF, Liberty SS/TT/FF, netlist, GDS) | pass-9 run 3 |
+| Coverage, main bench | 90% of lines and branches | 92.8% lines, 95.2% branches | pass-11 run 3 sign-off |
+| Mutants, main bench alone | 85% at a release | 86.7% (26 of 30) | pass-11 run 3 sign-off |
+| Placed cells | about 96,000 (spec 10, corrected) | 96,234 synthesized, 106,293 after the final stage | pass-11 run 3 |
+| Utilization of the notched core | 53% at placement | 53.5% at the floorplan with taps, 55.9% after the final stage | pass-11 run 3 own figures |
+| SLVT share | at most 28% of cells | 8.5% after the final stage | pass-11 run 3 own figures |
+| Gated flops | at least 90% (plan 98%) | 99.90% | pass-11 run 3 own figures |
+| Insertion delay and skew, `clk` | reported | SS 543.9 to 752.5 ps (skew 208.6), TT 403.1 to 545.4 (142.3), FF 313.2 to 430.7 (117.6) (pass-9 run 3 SS skew 149.3) | pass-11 run 3 own figures |
+| Insertion delay and skew, `aclk` | reported | SS 604.3 to 648.2 ps (43.9), TT 429.0 to 456.2 (27.3), FF 328.2 to 345.3 (17.1) | pass-11 run 3 own figures |
+| Hold buffers after the tree | at most 2,000 (spec 7) | 6,868 at the tree stage, 1,607 at global route, none kept from the ECO (rejected), 117 in the detour stage; open (pass-9: 7,583, 178, 2,093) | pass-11 runs 1 and 3 |
+| Standard-cell power, full load at TT | reported | 3.79 mW (standard cells, own power windows) | pass-11 run 3 |
+| Idle and partial-load power | at most 15% and 45% of full load | 0.646 mW (17.1%, open) and 1.892 mW (50.0%, open) of 3.787 mW (pass-9 run 3: 14.0% and 47.7%) | pass-11 run 3 power windows |
+| SRAM power at TT, full, idle and partial load | reported, estimate | 27.24, 25.03 and 26.07 mW on the typical-only Liberty | pass-11 run 3 power windows |
+| Scan shift, eight chains | every chain shifts | all eight pass on the final netlist | pass-11 run 3 |
+| Four-state reset | no control output unknown after reset | pass | pass-11 run 3 (make xcheck) |
+| CI time | aim of 20 minutes | 18 minutes 53 s on a clean clone of a99114b, with a flow run beside it ("ci: 6 passed, 0 failed") | CI |
+| Hand-off views | build and read back | VIEWS PASS (LEF, Liberty SS/TT/FF, netlist, GDS) | pass-11 run 3 |
 
 The design is one flat macro, so timing across a hierarchy of hardened
 blocks does not apply.
@@ -157,7 +146,7 @@ Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 and
 | `make synth` | Synthesized netlist and cells per unit |
 | `make floorplan`, `make place`, `make dplace` | Floorplan with power grid and pins, global placement with scan, detailed placement |
 | `make cts`, `make grt`, `make route`, `make eco` | Clock trees and repair; the trees balanced again on a first global route (`flow/grt_refine.tcl`), then global route and repair with decap and fill; detailed route; ECO on the routed database (enable logic copied beside far port-fed gates, `flow/enables.tcl`; hold buffers taken off paths that miss setup, `flow/hold_trim.tcl`; then slew, setup and hold repair and a new route), kept only if no worse |
-| `make detour` | Buffers halfway along the routed path of nets over the slew limit that the route took far around their pin box, only their nets routed again (`flow/detour.tcl`, `flow/detours.tcl`), kept only if no worse |
+| `make detour` | On the routed database: delay cells taken out in front of port register clock leaves more than 20 ps after the mean of `clk` (`flow/port_clock.tcl`), hold repair at a 3 ps margin, and buffers halfway along the routed path of nets over the slew limit that the route took far around their pin box; only the nets they change are routed again (`flow/detour.tcl`, `flow/detours.tcl`), kept only if no worse and every net keeps one driver |
 | `make final`, `make gds`, `make views` | Final database (SLVT cells with setup slack to LVT, then the last setup and hold misses by threshold flavour on the extracted wires, then LVT cells with slack to RVT and the flavour step again, `flow/leakage.tcl` and `flow/final_timing.tcl`), DEF and netlist; GDS; abstract LEF with the chain listing, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode as read by the sign-off |
 | `make views-check`, `make views-check-self-test` | Reads each view back (LEF and netlist in OpenROAD, Liberty in OpenSTA with the port constraints, GDS in KLayout); the self-test damages the LEF and a Liberty and must fail |
 | `make unit-image` | Picture of the units' cells, the SRAMs with their pin edges, the notch and the pins (`IMAGE_DB` picks the stage) |
