@@ -151,7 +151,7 @@ at a pilot tone. The pilot value of pilot m in data symbol n is
 where Np is the number of pilots and Psi is, by bandwidth,
 
 - 20 MHz: +1 +1 +1 -1
-- 40 MHz: +1 +1 -1 -1 -1 -1
+- 40 MHz: +1 +1 +1 -1 -1 +1
 - 80 MHz: +1 +1 +1 -1 -1 +1 +1 +1
 
 following IEEE Std 802.11-2020, 21.3.10.10 (pilot subcarriers). P(i) is the

@@ -184,15 +184,21 @@ export ECO_LONG_NET_DRIVERS ?= 1
 export REPAIR_SLEW_MARGIN_PCT ?= 15
 # Pass-2's hold ECO stopped with DRT-1231 on a scan enable pin that it
 # had not touched. The ECO now routes every net again.
-export ECO_REPAIR_HOLD      ?= 1
+export ECO_REPAIR_HOLD      ?= 0
 # Slew repair on the routed parasitics, the scan and test enables with
 # their case analysis lifted (review DR-29)
-export ECO_REPAIR_DESIGN    ?= 1
+export ECO_REPAIR_DESIGN    ?= 0
 # Setup repair on the routed parasitics, ahead of hold repair. Off since
 # pass-1, whose misses were gate enables that needed an RTL change; on
 # since release 1.0, whose 32 misses at SS (-31.5 ps, 0.34 ns in all)
 # lay on data paths that upsizing and rebuffering can reach.
-export ECO_REPAIR_SETUP     ?= 1
+# All three are off since pass-12: pass-11's ECO (repairs and a full
+# route) was rejected by its guard, setup at SS -159.1 ps after its
+# route against -100.5 ps before, and the routed database went on; the
+# detour stage repairs hold, slew and the port registers' clock on the
+# routed database, and pass-11 run 3's sign-off met setup and hold from it.
+# With nothing to repair the ECO keeps the routed database.
+export ECO_REPAIR_SETUP     ?= 0
 # Repairs made on global-route parasitics (design, setup, hold). Pass-3
 # left setup and hold to the ECO, whose detailed route stopped (DRT-1231),
 # and its sign-off had 88 setup and 21 hold endpoints over at SS, few

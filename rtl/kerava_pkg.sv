@@ -102,7 +102,7 @@ package kerava_pkg;
   // ----------------------------------------------------------------
 
   localparam logic [3:0] PSI_NEG_20 = 4'b1000;
-  localparam logic [5:0] PSI_NEG_40 = 6'b111100;
+  localparam logic [5:0] PSI_NEG_40 = 6'b011000;
   localparam logic [7:0] PSI_NEG_80 = 8'b00011000;
 
   // ----------------------------------------------------------------
