@@ -155,9 +155,12 @@ section 2.3 says.
 - The first tone of VHT-LTF1 or of a data symbol waits while all three symbol
   slots are in use.
 - The first tone of a packet waits while a pair of an earlier packet is still
-  being combined or waiting to be combined.
-- At eight chains and two lanes a pair takes 936 cycles to combine, so
-  symbols that arrive faster than one per 468 cycles are held off.
+  being combined or waiting to be combined. A first tone that closes an open
+  packet is taken and waits in the block, with at most one more tone.
+- At eight chains and one lane a pair takes 1,872 cycles to combine, and the
+  next pair's second symbol enters only after it. Pairs then leave at most
+  once every 2,176 cycles, so symbols that arrive faster than one per 1,088
+  cycles are held off.
 
 2.3 Malformed packets
 ---------------------
@@ -173,9 +176,10 @@ on a tone inside the packet, which then starts the next packet. On an abnormal c
 - no tone pair with `dm_last` is sent for the packet,
 - the error flags of section 4.3 are set.
 
-A packet whose first tone finds the chain enables at zero, or the bandwidth
-at the reserved code 3, is taken in full and dropped without output, and sets
-ERR_DROP. The next packet is handled normally in every case.
+A packet whose first tone finds the chain enables at zero, or the bandwidth at
+the reserved code 3, is taken in full and dropped without output, and sets
+ERR_DROP alone, however it ends. The next packet is handled normally in every
+case.
 
 3. Demapper interface
 =====================
@@ -216,7 +220,11 @@ write and one read outstanding at a time.
   later, held until `s_axi_rready`.
 - `s_axi_bready` and `s_axi_rready` act in the same cycle, as `dm_ready` does.
 - Read and write channels are independent. A read taken in the same cycle as
-  a write to the same register returns the value from before the write.
+  a write to the same register returns the value from before the write. A
+  read of CONTROL or LOOP_GAIN taken in a later cycle returns the written
+  value. A read of STATUS or PACKET_COUNT taken one `aclk` cycle after a
+  clearing write returns the value from before the clear, and one taken two
+  or more cycles after it returns the cleared value.
 - The response is OKAY (0) for the registers below and SLVERR (2) for any
   other address or an address whose two low bits are not zero. A write with
   SLVERR changes nothing, and a read with SLVERR returns 0.
@@ -291,7 +299,8 @@ writes.
      - 15:0
      - RO, write clears
      - 0
-     - Packets started (first tones taken with `fft_first`), wrapping
+     - Packets started, counted when the first tone leaves any wait of
+       section 2.2, wrapping
    * - 0x010
      - PHASE
      - 13:0
@@ -310,15 +319,16 @@ writes.
      - 11:0
      - RO
      - 0
-     - Lane cycles of the last pair, from its first lane cycle to its last,
-       inclusive
+     - `clk` cycles from the last pair's first lane cycle to its last,
+       inclusive, stalls included, saturating at 4,095
 
 ERR_TONES is set when a packet is closed on a tone that is not the last tone
 of a symbol, when a packet ends before its first data symbol, and when a
 packet is closed by `fft_first`. ERR_ODD is set when a packet is closed on a symbol's last tone after
 an odd number of data symbols. ERR_DROP is set by a packet dropped whole
 (section 2.3). BUSY is high from a packet's first tone until its last word has
-left, and while any pair or output word is pending.
+left, while any pair or output word is pending, and while a dropped packet
+is open.
 
 4.3 Where events meet
 ---------------------
@@ -332,7 +342,8 @@ The outcome is fixed wherever two requests meet on one register or resource.
      - Outcome
    * - W1C write to STATUS in the same `clk` cycle as a new error event
      - The flag stays set
-   * - Write to PACKET_COUNT in the same `clk` cycle as a packet's first tone
+   * - Write to PACKET_COUNT in the same `clk` cycle as a packet is counted
+       (its first tone leaves any wait of section 2.2)
      - The count becomes 1
    * - Write to PHASE_LATENCY in the same cycle as a new phase word
      - The register takes that phase word's latency
@@ -348,7 +359,9 @@ The outcome is fixed wherever two requests meet on one register or resource.
    * - A symbol's first tone while no slot is free
      - `fft_ready` is held low until a pair releases its slots
    * - A packet's first tone while an earlier pair is pending
-     - `fft_ready` is held low until that pair has read its last tone
+     - `fft_ready` is held low until that pair has read its last tone. A
+       first tone that closes an open packet is taken and waits in the
+       block, with at most one more tone, until then.
 
 5. Resets
 =========
@@ -370,13 +383,14 @@ their values.
 5.2 Fabric reset
 ----------------
 
-`aresetn` must be held low for at least 4 `aclk` cycles. Its effect takes
-hold at the latest at the second rising `aclk` edge after it falls. From then
-until at least the second rising edge after it rises, the AXI ready and valid
-outputs are low. CONTROL and LOOP_GAIN return to their reset values. A write
-or read that was not complete is lost, and a waiting response is dropped. The
-core keeps running: the packet in flight continues on the values it took at
-its first tone, and the status registers keep their values.
+`aresetn` must be held low for at least 4 `aclk` cycles. Its effect takes hold
+at the latest at the second rising `aclk` edge after it falls. From then until
+at least the second rising edge after it rises, the AXI ready and valid
+outputs are low. CONTROL and LOOP_GAIN return to their reset values. A request
+not yet taken is lost. A clear whose write was already taken takes effect, and
+a waiting response is dropped. The core keeps running: the packet in flight
+continues on the values it took at its first tone, and the status registers
+keep their values.
 
 5.3 The first cycle after a reset
 ---------------------------------

@@ -405,8 +405,8 @@ by `fft_first` on a tone inside it. An abnormal close
 - sets the error flags of the interface specification, section 4.
 
 The pilot tracker is not flushed by a close. A data symbol whose last pilot
-was taken before the close gets its phase word, which updates the PHASE
-register, even when the symbol itself is then dropped.
+was taken before or with the closing tone gets its phase word, which updates
+the PHASE register, even when the symbol itself is then dropped.
 
 A packet whose first tone finds no chain enabled, or the reserved bandwidth
 code, is accepted and discarded to its end without output or slot, and sets
@@ -414,7 +414,9 @@ the dropped-packet flag.
 
 `fft_ready` is held low before a tone that cannot be taken: the first tone of
 VHT-LTF1 or of a data symbol while no slot is free, and the first tone of a
-packet while an earlier pair is still ready or in combination.
+packet while an earlier pair is still ready or in combination. A first tone
+that closes an open packet is taken and waits in the block, with at most one
+more tone, until then.
 
 5. Units
 ========
@@ -700,7 +702,8 @@ means the requesting unit's registered signals are valid in cycle c.
      - A tone left the output queue (credit return)
    * - `combine_cycles`
      - out, 12
-     - Status: first to last lane cycle of the last pair, inclusive
+     - Status: `clk` cycles from the last pair's first lane cycle to its
+       last, inclusive, stalls included, saturating at 4,095
 
 .. list-table:: Combiner lane
    :header-rows: 1
