@@ -600,13 +600,16 @@ class TxPacket:
 
 def transmit(rng, bandwidth, chain_enable, data_symbols, amplitude=320, qam=16,
              channels=None, phase_offset=0.0, phase_step=0.0, noise=0.0,
-             data=None, loop_gain=LOOP_GAIN_RESET, control=None):
+             data=None, loop_gain=LOOP_GAIN_RESET, control=None, psi=None):
     """One packet at the FFT port with the standard STBC mapping.
 
     channels[j] = [H1 list, H2 list] over the used tones; data, if given, is a
-    list of (s1 list, s2 list) per pair over the data tones.
+    list of (s1 list, s2 list) per pair over the data tones. psi, if given,
+    replaces the model's own pilot pattern of the bandwidth.
     """
     table = TONE_TABLES[bandwidth]
+    if psi is None:
+        psi = table.psi
     if channels is None:
         channels = [random_channel(rng, table) for _ in range(CHAINS)]
     if data is None:
@@ -650,7 +653,8 @@ def transmit(rng, bandwidth, chain_enable, data_symbols, amplitude=320, qam=16,
             H1, H2 = channels[j][0][t], channels[j][1][t]
             m = table.pilot_number(t)
             if m is not None:
-                return amplitude * (H1 + H2) * table.pilot_value(n, m) * rotation
+                value = POLARITY[(n + 4) % 127] * psi[(m + n) % len(psi)]
+                return amplitude * (H1 + H2) * value * rotation
             s1, s2 = s1s[data_index[t]], s2s[data_index[t]]
             if n % 2 == 0:
                 return amplitude * (H1 * s1 - H2 * s2.conjugate()) * rotation
@@ -750,6 +754,19 @@ def _self_check():
         check(0 not in table.ltf, "training value at a used tone")
     check(POLARITY[:16] == (1, 1, 1, 1, -1, -1, -1, 1, -1, -1, -1, -1, 1, 1, -1, 1),
           "pilot polarity")
+
+    # pilot patterns against the standard
+    # Typed from IEEE Std 802.11-2020, 19.3.11.10 (pilot subcarriers, single
+    # stream row of the HT 40 MHz table) and 21.3.10.10 (pilot subcarriers),
+    # and kept apart from PSI, so that a wrong row in PSI is found here.
+    standard_psi = {
+        BW_20: (+1, +1, +1, -1),
+        BW_40: (+1, +1, +1, -1, -1, +1),
+        BW_80: (+1, +1, +1, -1, -1, +1, +1, +1),
+    }
+    for bandwidth, pattern in standard_psi.items():
+        check(PSI[bandwidth] == pattern and TONE_TABLES[bandwidth].psi == pattern,
+              f"pilot pattern at bandwidth {bandwidth}: {PSI[bandwidth]}, standard {pattern}")
 
     # design review case DR-1: h1 = 1, h2 = 0, s1 = s2 = 1
     rng = random.Random(1)
