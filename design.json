@@ -67,7 +67,8 @@
       "+test=registers",
       "+test=malformed",
       "+test=back_to_back",
-      "+test=handover"
+      "+test=handover",
+      "+test=pilots40"
     ]
   },
   "spec": "doc/spec.rst",

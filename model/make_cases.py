@@ -5,6 +5,8 @@
 """Writes tests/cases/RUN/ for every testbench run."""
 
 import argparse
+import cmath
+import math
 import random
 import shutil
 import sys
@@ -17,6 +19,12 @@ from kerava_model import BW_20, BW_40, BW_80, CHAINS, TONE_TABLES, Tone  # noqa:
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
+
+# Pilot pattern of 40 MHz data symbols, typed from IEEE Std 802.11-2020,
+# 19.3.11.10 (single stream row of the HT 40 MHz table) and 21.3.10.10,
+# apart from the model's own table, so that the pilots40 transmitter does
+# not share a fault of the model
+STANDARD_PSI_40 = (+1, +1, +1, -1, -1, +1)
 
 # ------------------------------------------------------------------
 # Packet builders
@@ -78,6 +86,21 @@ def stress(rng, bandwidth, data_symbols):
         data.append(tuple(streams))
     return model.transmit(rng, bandwidth, 0xFF, data_symbols, channels=channels, data=data,
                           phase_offset=rng.uniform(-0.15, 0.15), phase_step=0.02)
+
+
+def pilot_check(rng):
+    """Chain 0 only, QPSK, pilots from the standard's pattern.
+
+    Both streams pass the same two-path channel 1 - 0.9 e^(-j 2 pi k 12.2 / 128),
+    whose fades weigh the six pilots unevenly, so that a wrong sign on two
+    pilots can turn a symbol's measured phase around.
+    """
+    table = TONE_TABLES[BW_40]
+    response = [1 + 0.9 * cmath.exp(1j * math.pi) * cmath.exp(-2j * math.pi * k * 12.2 / 128)
+                for k in table.subcarriers]
+    channels = [[response, response]] * CHAINS
+    return model.transmit(rng, BW_40, 0x01, 6, amplitude=512, qam=4, channels=channels,
+                          noise=0.3, loop_gain=loop_gain(128, 0), psi=STANDARD_PSI_40)
 
 
 def stray_tones(rng, count):
@@ -155,18 +178,24 @@ def handover(rng):
             general(rng, BW_80, 0xFF, 4, qam=64)]
 
 
+def pilots40(rng):
+    return [pilot_check(rng)]
+
+
+# name, builder, seed, sent symbols written
 RUNS = [
-    ("workload", workload, 101),
-    ("partial", partial, 102),
-    ("bw20", bw20, 103),
-    ("stalls", stalls, 104),
-    ("reset_core", reset_core, 105),
-    ("reset_fabric", reset_fabric, 106),
-    ("reset_both", reset_both, 107),
-    ("registers", registers, 108),
-    ("malformed", malformed, 109),
-    ("back_to_back", back_to_back, 110),
-    ("handover", handover, 111),
+    ("workload",     workload,     101, False),
+    ("partial",      partial,      102, False),
+    ("bw20",         bw20,         103, False),
+    ("stalls",       stalls,       104, False),
+    ("reset_core",   reset_core,   105, False),
+    ("reset_fabric", reset_fabric, 106, False),
+    ("reset_both",   reset_both,   107, False),
+    ("registers",    registers,    108, False),
+    ("malformed",    malformed,    109, False),
+    ("back_to_back", back_to_back, 110, False),
+    ("handover",     handover,     111, False),
+    ("pilots40",     pilots40,     112, True),
 ]
 
 # ------------------------------------------------------------------
@@ -178,7 +207,26 @@ def write_lines(path, values, digits):
     path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
 
 
-def write_run(name, items, cases=CASES):
+def sent_words(spans, result):
+    """512 x the sent s1, s2 of every expected word, and the model's largest error."""
+    values = []
+    for packet, _, _ in spans:
+        for s1s, s2s in packet.symbols:
+            for s1, s2 in zip(s1s, s2s):
+                values.append(tuple(math.floor(512 * part + 0.5)
+                                    for part in (s1.real, s1.imag, s2.real, s2.imag)))
+    assert len(values) == len(result.words)
+
+    lines = []
+    largest = 0
+    for word, sent in zip(result.words, values):
+        s1, s2, _ = model.unpack_output(word.data)
+        largest = max([largest] + [abs(got - want) for got, want in zip(s1 + s2, sent)])
+        lines.append(sum((part & 0xFFF) << (12 * i) for i, part in enumerate(sent)))
+    return lines, largest
+
+
+def write_run(name, items, cases=CASES, sent=False):
     tones = []
     spans = []
     for item in items:
@@ -217,10 +265,16 @@ def write_run(name, items, cases=CASES):
 
     write_lines(folder / "counts.hex", (len(spans), len(tones), len(words)), 8)
 
+    note = ""
+    if sent:
+        lines, largest = sent_words(spans, result)
+        write_lines(folder / "sent.hex", lines, 12)
+        note = f"  model error {largest} LSB against the sent symbols"
+
     size = sum(path.stat().st_size for path in folder.iterdir())
     flags = " ".join(f"{outcome.flags:x}" for outcome in result.packets)
     print(f"{name:<14} {len(spans):>3} packets {len(tones):>6} tones {len(words):>5} words"
-          f" {size / 1024:>7.1f} KiB  flags {flags}")
+          f" {size / 1024:>7.1f} KiB  flags {flags}{note}")
     return size
 
 
@@ -290,10 +344,24 @@ stated otherwise. The idle run has no folder.
    * - handover
      - 3
      - 80 MHz, chains 0xFF, 0x24 and 0xFF, 4 data symbols, 64-QAM
+   * - pilots40
+     - 1
+     - 40 MHz, chain 0 only (CONTROL 0x101), loop gains (128, 0), 6 data
+       symbols of QPSK. Both streams pass the two-path channel
+       1 + 0.9 e^(j pi) e^(-j 2 pi k 12.2 / 128) at subcarrier k, with noise
+       of 0.3 LSB and no phase. The pilots are built from the pattern of
+       the standard typed into the generator, not from the model's.
 
 Packets 0 and 1 of stalls, packet 0 of registers and every back_to_back
 packet start their data at any phase, so that both CORDICs are used in every
 quadrant. The others start within 0.15 rad of the training symbols.
+
+The pilots40 folder also holds the symbols that were sent, so that the
+testbench can find a fault that the model and the RTL share. Its 40 MHz
+pilot pattern is the single-stream row of the HT 40 MHz pilot table,
++1 +1 +1 -1 -1 +1, of IEEE Std 802.11-2020, 19.3.11.10 (pilot
+subcarriers), which 21.3.10.10 (pilot subcarriers) applies to every
+space-time stream of a VHT packet.
 
 2. Files
 ========
@@ -320,6 +388,10 @@ folder are listed below.
    * - ``packets.hex``
      - 56 digits (seven 32-bit words, word 0 most significant)
      - One packet, in order
+   * - ``sent.hex``
+     - 12 digits (48 bits), pilots40 only
+     - The sent s1 and s2 of one demapper word, in the order of
+       ``expected.hex``
 
 The fields of a tone line are given below. The symbol start bit paces the
 testbench and is not a port.
@@ -384,6 +456,24 @@ The words of a packet line are given below.
        pilot was sent), and otherwise the field repeats the value after the
        packet before. Bits 3:1 hold the STATUS error flags that the packet
        sets (ERR_TONES, ERR_ODD, ERR_DROP).
+
+The fields of a sent line are given below. Each holds 512 times the sent
+symbol, rounded half up, the value that the block gives for an exact
+channel, as a 12-bit two's complement number.
+
+.. list-table:: Sent line
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - s1 I
+   * - 23:12
+     - s1 Q
+   * - 35:24
+     - s2 I
+   * - 47:36
+     - s2 Q
 """
 
 
@@ -399,8 +489,8 @@ def main():
     cases.mkdir(parents=True, exist_ok=True)
 
     total = 0
-    for name, build, seed in RUNS:
-        total += write_run(name, build(random.Random(seed)), cases)
+    for name, build, seed, sent in RUNS:
+        total += write_run(name, build(random.Random(seed)), cases, sent)
     (cases / "README.rst").write_text(README)
     print(f"total {total / 1024:.1f} KiB")
     return 0

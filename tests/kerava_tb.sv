@@ -28,6 +28,7 @@ module kerava_tb;
   localparam int PROGRESS_LIMIT      = 30000;
   localparam int AXI_TIMEOUT         = 200;
   localparam int ERROR_LIMIT         = 8;
+  localparam int SENT_TOLERANCE      = 48;
   localparam int NEVER               = 32'h3fff_ffff;
 
   localparam logic [11:0] REG_CONTROL        = 12'h000;
@@ -159,9 +160,12 @@ module kerava_tb;
   logic [195:0] tone_memory   [0:MAX_LINES-1];
   logic [67:0]  word_memory   [0:MAX_WORDS-1];
   logic [223:0] packet_memory [0:MAX_PACKETS-1];
+  logic [47:0]  sent_memory   [0:MAX_WORDS-1];
   int           packet_total;
   int           line_total;
   int           word_total;
+  bit           sent_check;
+  int           sent_error_max;
 
   logic [31:0]  pk_control       [MAX_PACKETS];
   logic [31:0]  pk_gain          [MAX_PACKETS];
@@ -413,6 +417,15 @@ module kerava_tb;
     if (word_total > 0)
       $readmemh({folder, "expected.hex"}, word_memory, 0, word_total - 1);
 
+    // sent symbols, where the case has them
+    handle = $fopen({folder, "sent.hex"}, "r");
+    sent_check = handle != 0;
+    if (sent_check) begin
+      $fclose(handle);
+      if (word_total > 0)
+        $readmemh({folder, "sent.hex"}, sent_memory, 0, word_total - 1);
+    end
+
     for (int p = 0; p < packet_total; p++) begin
       logic [31:0] status_word;
       pk_control[p] = packet_memory[p][223:192];
@@ -599,6 +612,9 @@ module kerava_tb;
                             expected[56], expected[57], expected[55:0], got[56], got[57], got[55:0]));
     end
 
+    if (sent_check)
+      check_sent(packet, word_pointer, got[55:0]);
+
     line = word_pair_line[word_pointer];
     if (measure_pairs && line >= 0 && line_edge[line] > 0) begin
       int latency;
@@ -613,6 +629,38 @@ module kerava_tb;
     word_pointer++;
     words_taken++;
     first_after_reset = 1'b0;
+  endtask
+
+  // The tolerance holds the model's own error on the pilots40 case (25 LSB
+  // at its faded tones) with margin, while a symbol whose phase is turned
+  // around by a wrong pilot sign is off by about 724.
+  task automatic check_sent(input int packet, input int word, input logic [55:0] data);
+    logic signed [11:0] got [4];
+    logic signed [11:0] sent [4];
+    int                 error;
+    int                 tones;
+    int                 index;
+    note_check("sent_symbols");
+    error = 0;
+    for (int i = 0; i < 4; i++) begin
+      int difference;
+      got[i] = data[12*i +: 12];
+      sent[i] = sent_memory[word][12*i +: 12];
+      difference = int'(got[i]) - int'(sent[i]);
+      if (difference < 0)
+        difference = -difference;
+      if (difference > error)
+        error = difference;
+    end
+    if (error > sent_error_max)
+      sent_error_max = error;
+    if (error > SENT_TOLERANCE) begin
+      index = packet < MAX_PACKETS ? word - pk_word[packet] : word;
+      tones = packet < MAX_PACKETS ? data_tones(pk_control[packet][9:8]) : 0;
+      fail("sent_symbols", $sformatf("packet %0d pair %0d word %0d: s1 (%0d, %0d) s2 (%0d, %0d), sent s1 (%0d, %0d) s2 (%0d, %0d), error %0d LSB, tolerance %0d",
+                                     packet, tones > 0 ? index / tones : -1, tones > 0 ? index % tones : index,
+                                     got[0], got[1], got[2], got[3], sent[0], sent[1], sent[2], sent[3], error, SENT_TOLERANCE));
+    end
   endtask
 
   always @(posedge clk_sample) begin : core_monitor
@@ -1888,6 +1936,8 @@ module kerava_tb;
     dm_held_word = '0;
     pair_latency_max = 0;
     pairs_measured = 0;
+    sent_check = 1'b0;
+    sent_error_max = 0;
     lines_taken = 0;
     last_line_taken = -1;
     fft_pause = 1'b0;
@@ -2091,6 +2141,16 @@ module kerava_tb;
         settle_traffic();
         final_checks();
         report_phase_latency();
+      end
+
+      "pilots40": begin
+        run_all_packets();
+        settle_traffic();
+        final_checks();
+        $display("NOTE sent_symbols largest error %0d LSB, tolerance %0d", sent_error_max, SENT_TOLERANCE);
+        note_check("sent_symbols");
+        if (!sent_check)
+          fail("sent_symbols", "the case has no sent symbols");
       end
 
       "handover": begin
