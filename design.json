@@ -67,8 +67,7 @@
       "+test=registers",
       "+test=malformed",
       "+test=back_to_back",
-      "+test=handover",
-      "+test=pilots40"
+      "+test=handover"
     ]
   },
   "spec": "doc/spec.rst",

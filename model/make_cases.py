@@ -22,7 +22,7 @@ CASES = ROOT / "tests" / "cases"
 
 # Pilot pattern of 40 MHz data symbols, typed from IEEE Std 802.11-2020,
 # 19.3.11.10 (single stream row of the HT 40 MHz table) and 21.3.10.10,
-# apart from the model's own table, so that the pilots40 transmitter does
+# apart from the model's own table, so that the pilot_check transmitter does
 # not share a fault of the model
 STANDARD_PSI_40 = (+1, +1, +1, -1, -1, +1)
 
@@ -169,7 +169,8 @@ def malformed(rng):
 
 
 def back_to_back(rng):
-    return [general(rng, BW_80, 0x81, 6, qam=64, wide=True) for _ in range(3)]
+    packets = [general(rng, BW_80, 0x81, 6, qam=64, wide=True) for _ in range(3)]
+    return packets + [pilot_check(rng)]
 
 
 def handover(rng):
@@ -178,24 +179,19 @@ def handover(rng):
             general(rng, BW_80, 0xFF, 4, qam=64)]
 
 
-def pilots40(rng):
-    return [pilot_check(rng)]
-
-
-# name, builder, seed, sent symbols written
+# name, builder, seed, packets whose sent symbols are checked
 RUNS = [
-    ("workload",     workload,     101, False),
-    ("partial",      partial,      102, False),
-    ("bw20",         bw20,         103, False),
-    ("stalls",       stalls,       104, False),
-    ("reset_core",   reset_core,   105, False),
-    ("reset_fabric", reset_fabric, 106, False),
-    ("reset_both",   reset_both,   107, False),
-    ("registers",    registers,    108, False),
-    ("malformed",    malformed,    109, False),
-    ("back_to_back", back_to_back, 110, False),
-    ("handover",     handover,     111, False),
-    ("pilots40",     pilots40,     112, True),
+    ("workload",     workload,     101, ()),
+    ("partial",      partial,      102, ()),
+    ("bw20",         bw20,         103, ()),
+    ("stalls",       stalls,       104, ()),
+    ("reset_core",   reset_core,   105, ()),
+    ("reset_fabric", reset_fabric, 106, ()),
+    ("reset_both",   reset_both,   107, ()),
+    ("registers",    registers,    108, ()),
+    ("malformed",    malformed,    109, ()),
+    ("back_to_back", back_to_back, 110, (3,)),
+    ("handover",     handover,     111, ()),
 ]
 
 # ------------------------------------------------------------------
@@ -207,26 +203,29 @@ def write_lines(path, values, digits):
     path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
 
 
-def sent_words(spans, result):
-    """512 x the sent s1, s2 of every expected word, and the model's largest error."""
+def sent_words(spans, result, checked):
+    """512 x the sent s1, s2 of every expected word, flagged in the checked packets."""
     values = []
-    for packet, _, _ in spans:
+    for index, (packet, _, _) in enumerate(spans):
         for s1s, s2s in packet.symbols:
             for s1, s2 in zip(s1s, s2s):
-                values.append(tuple(math.floor(512 * part + 0.5)
-                                    for part in (s1.real, s1.imag, s2.real, s2.imag)))
+                values.append((index in checked, tuple(math.floor(512 * part + 0.5)
+                                    for part in (s1.real, s1.imag, s2.real, s2.imag))))
     assert len(values) == len(result.words)
 
     lines = []
     largest = 0
-    for word, sent in zip(result.words, values):
+    for word, (flag, sent) in zip(result.words, values):
+        if not flag:
+            lines.append(0)
+            continue
         s1, s2, _ = model.unpack_output(word.data)
         largest = max([largest] + [abs(got - want) for got, want in zip(s1 + s2, sent)])
-        lines.append(sum((part & 0xFFF) << (12 * i) for i, part in enumerate(sent)))
+        lines.append(1 << 48 | sum((part & 0xFFF) << (12 * i) for i, part in enumerate(sent)))
     return lines, largest
 
 
-def write_run(name, items, cases=CASES, sent=False):
+def write_run(name, items, cases=CASES, checked=()):
     tones = []
     spans = []
     for item in items:
@@ -266,9 +265,9 @@ def write_run(name, items, cases=CASES, sent=False):
     write_lines(folder / "counts.hex", (len(spans), len(tones), len(words)), 8)
 
     note = ""
-    if sent:
-        lines, largest = sent_words(spans, result)
-        write_lines(folder / "sent.hex", lines, 12)
+    if checked:
+        lines, largest = sent_words(spans, result, checked)
+        write_lines(folder / "sent.hex", lines, 13)
         note = f"  model error {largest} LSB against the sent symbols"
 
     size = sum(path.stat().st_size for path in folder.iterdir())
@@ -339,29 +338,27 @@ stated otherwise. The idle run has no folder.
        bandwidth code 3, then a good packet. Tones outside any packet are
        offered before packet 0 and after it.
    * - back_to_back
-     - 3
-     - 80 MHz, chains 0x81, 6 data symbols, 64-QAM
+     - 4
+     - Packets 0 to 2: 80 MHz, chains 0x81, 6 data symbols, 64-QAM. Packet
+       3: 40 MHz, chain 0 only (CONTROL 0x101), loop gains (128, 0), 6 data
+       symbols of QPSK. Both streams of packet 3 pass the two-path channel
+       1 + 0.9 e^(j pi) e^(-j 2 pi k 12.2 / 128) at subcarrier k, with noise
+       of 0.3 LSB and no phase, and its pilots are built from the pattern of
+       the standard typed into the generator, not from the model's.
    * - handover
      - 3
      - 80 MHz, chains 0xFF, 0x24 and 0xFF, 4 data symbols, 64-QAM
-   * - pilots40
-     - 1
-     - 40 MHz, chain 0 only (CONTROL 0x101), loop gains (128, 0), 6 data
-       symbols of QPSK. Both streams pass the two-path channel
-       1 + 0.9 e^(j pi) e^(-j 2 pi k 12.2 / 128) at subcarrier k, with noise
-       of 0.3 LSB and no phase. The pilots are built from the pattern of
-       the standard typed into the generator, not from the model's.
 
-Packets 0 and 1 of stalls, packet 0 of registers and every back_to_back
-packet start their data at any phase, so that both CORDICs are used in every
-quadrant. The others start within 0.15 rad of the training symbols.
+Packets 0 and 1 of stalls, packet 0 of registers and packets 0 to 2 of
+back_to_back start their data at any phase, so that both CORDICs are used in
+every quadrant. The others start within 0.15 rad of the training symbols.
 
-The pilots40 folder also holds the symbols that were sent, so that the
-testbench can find a fault that the model and the RTL share. Its 40 MHz
-pilot pattern is the single-stream row of the HT 40 MHz pilot table,
-+1 +1 +1 -1 -1 +1, of IEEE Std 802.11-2020, 19.3.11.10 (pilot
-subcarriers), which 21.3.10.10 (pilot subcarriers) applies to every
-space-time stream of a VHT packet.
+The back_to_back folder also holds the symbols that were sent in packet 3,
+so that the testbench can find a fault that the model and the RTL share. Its
+40 MHz pilot pattern is the single-stream row of the HT 40 MHz pilot table,
++1 +1 +1 -1 -1 +1, of IEEE Std 802.11-2020, 19.3.11.10 (pilot subcarriers),
+which 21.3.10.10 (pilot subcarriers) applies to every space-time stream of a
+VHT packet.
 
 2. Files
 ========
@@ -389,7 +386,7 @@ folder are listed below.
      - 56 digits (seven 32-bit words, word 0 most significant)
      - One packet, in order
    * - ``sent.hex``
-     - 12 digits (48 bits), pilots40 only
+     - 13 digits (49 bits), back_to_back only
      - The sent s1 and s2 of one demapper word, in the order of
        ``expected.hex``
 
@@ -459,7 +456,8 @@ The words of a packet line are given below.
 
 The fields of a sent line are given below. Each holds 512 times the sent
 symbol, rounded half up, the value that the block gives for an exact
-channel, as a 12-bit two's complement number.
+channel, as a 12-bit two's complement number. Bit 48 is set on the words
+that are compared, and the line is zero elsewhere.
 
 .. list-table:: Sent line
    :header-rows: 1
@@ -474,6 +472,8 @@ channel, as a 12-bit two's complement number.
      - s2 I
    * - 47:36
      - s2 Q
+   * - 48
+     - Compared
 """
 
 
@@ -489,8 +489,8 @@ def main():
     cases.mkdir(parents=True, exist_ok=True)
 
     total = 0
-    for name, build, seed, sent in RUNS:
-        total += write_run(name, build(random.Random(seed)), cases, sent)
+    for name, build, seed, checked in RUNS:
+        total += write_run(name, build(random.Random(seed)), cases, checked)
     (cases / "README.rst").write_text(README)
     print(f"total {total / 1024:.1f} KiB")
     return 0

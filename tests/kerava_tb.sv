@@ -160,12 +160,13 @@ module kerava_tb;
   logic [195:0] tone_memory   [0:MAX_LINES-1];
   logic [67:0]  word_memory   [0:MAX_WORDS-1];
   logic [223:0] packet_memory [0:MAX_PACKETS-1];
-  logic [47:0]  sent_memory   [0:MAX_WORDS-1];
+  logic [48:0]  sent_memory   [0:MAX_WORDS-1];
   int           packet_total;
   int           line_total;
   int           word_total;
   bit           sent_check;
   int           sent_error_max;
+  int           sent_compared;
 
   logic [31:0]  pk_control       [MAX_PACKETS];
   logic [31:0]  pk_gain          [MAX_PACKETS];
@@ -612,7 +613,7 @@ module kerava_tb;
                             expected[56], expected[57], expected[55:0], got[56], got[57], got[55:0]));
     end
 
-    if (sent_check)
+    if (sent_check && sent_memory[word_pointer][48])
       check_sent(packet, word_pointer, got[55:0]);
 
     line = word_pair_line[word_pointer];
@@ -631,9 +632,9 @@ module kerava_tb;
     first_after_reset = 1'b0;
   endtask
 
-  // The tolerance holds the model's own error on the pilots40 case (25 LSB
-  // at its faded tones) with margin, while a symbol whose phase is turned
-  // around by a wrong pilot sign is off by about 724.
+  // The tolerance holds the model's own error on the pilot packet of
+  // back_to_back (19 LSB at its faded tones) with margin, while a symbol
+  // whose phase is turned around by a wrong pilot sign is off by about 724.
   task automatic check_sent(input int packet, input int word, input logic [55:0] data);
     logic signed [11:0] got [4];
     logic signed [11:0] sent [4];
@@ -641,6 +642,7 @@ module kerava_tb;
     int                 tones;
     int                 index;
     note_check("sent_symbols");
+    sent_compared++;
     error = 0;
     for (int i = 0; i < 4; i++) begin
       int difference;
@@ -1938,6 +1940,7 @@ module kerava_tb;
     pairs_measured = 0;
     sent_check = 1'b0;
     sent_error_max = 0;
+    sent_compared = 0;
     lines_taken = 0;
     last_line_taken = -1;
     fft_pause = 1'b0;
@@ -2141,16 +2144,10 @@ module kerava_tb;
         settle_traffic();
         final_checks();
         report_phase_latency();
-      end
-
-      "pilots40": begin
-        run_all_packets();
-        settle_traffic();
-        final_checks();
-        $display("NOTE sent_symbols largest error %0d LSB, tolerance %0d", sent_error_max, SENT_TOLERANCE);
+        $display("NOTE sent_symbols %0d words, largest error %0d LSB, tolerance %0d", sent_compared, sent_error_max, SENT_TOLERANCE);
         note_check("sent_symbols");
-        if (!sent_check)
-          fail("sent_symbols", "the case has no sent symbols");
+        if (!sent_check || sent_compared == 0)
+          fail("sent_symbols", "no word was compared with the sent symbols");
       end
 
       "handover": begin
