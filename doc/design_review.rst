@@ -616,3 +616,34 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
        if any signal net has no driver or more than one (driver_faults in
        flow/detours.tcl), seen failing on run 2's database (26 nets)
      - Pass-11 run 3 (runs/pass-11.rst, section 4)
+
+5. Findings against the standard
+================================
+
+The case below was found after the layout runs, by reading the standard that
+the specification cites against the block's pilot tables.
+
+.. list-table:: Findings against the standard
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-54
+     - The 40 MHz pilot pattern was the two-stream row of the HT 40 MHz
+       pilot table (+1 +1 -1 -1 -1 -1), not the single-stream row that VHT
+       sends on every stream. The RTL and the reference model shared it, so
+       the generated cases passed, while two of the six pilot products of
+       every 40 MHz data symbol entered the pilot sum with the wrong sign
+     - Serious
+     - Psi(40 MHz) = +1 +1 +1 -1 -1 +1 in the specification (2.4), the RTL
+       package and the model
+     - Model self-check against the standard's values typed in apart from
+       the model's table; bench run back_to_back, whose last packet is
+       sent with the standard's pilots and whose words are compared with
+       the sent symbols (`sent_symbols`). With the old row the self-check
+       fails, and back_to_back fails `sent_symbols` by 725 LSB with the old
+       RTL, whether the cases come from the old model or the new
