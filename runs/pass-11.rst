@@ -282,14 +282,18 @@ The layout picture is runs/pass-11/layout.png (`make gds-image`) and the
 units' picture runs/pass-11/units.png (`make unit-image`), both of run 3's
 final database.
 
-5. Run 4 (started, not finished in this landing)
-================================================
+5. Run 4 (started, result lost)
+===============================
 
-Commit c1fbe2c chooses the detour buffers at 285 ps
-(`ECO_DETOUR_SLEW_PS`) instead of at the 320 ps limit, with the stage's
-counts at a design limit of 320 ps (on run 1's ECO database 294 pins on
-86 nets are chosen; 89 pins are over 320 ps before the design limit is
-set and 103 with it, the kit's cells whose own limit is above 320 ps).
-Run 4 runs the detour stage onward at that commit on a copy of run 1's
-ECO database, from 07:56 UTC; its detour stage placed 82 buffers. Its
-result is not in this landing.
+Commit c1fbe2c chooses the detour buffers at 285 ps (`ECO_DETOUR_SLEW_PS`)
+instead of at the 320 ps limit, with the stage's counts at a design limit
+of 320 ps (on run 1's ECO database 294 pins on 86 nets are chosen; 89 pins
+are over 320 ps before the design limit is set and 103 with it, the kit's
+cells whose own limit is above 320 ps). Run 4 runs the detour stage onward
+at that commit on a copy of run 1's ECO database, from 07:56 UTC. Its
+detour stage placed 82 buffers and was accepted: 222 cells placed, slew
+misses 103 to 0 in the flow's view, setup -100.5 to -71.7 ps, router 0
+violations. Its final stage and sign-off were not recorded before the
+session ended, and the machine that held the run was replaced, so its
+result is lost. The change is in pass-12, a full run from synthesis
+(runs/pass-12.rst).
