@@ -7,7 +7,7 @@ SHELL       := bash
 
 DESIGN_JSON ?= design.json
 FLOW_BUILD  ?= build/flow
-# Results depend on the thread count and repeat at a fixed one: pass-11
+# Results depend on the thread count and repeat at a fixed one: pass-12
 # ran from synthesis to sign-off at 8, and a make at 8 repeats it
 NUM_CORES   ?= 8
 

@@ -17,9 +17,10 @@ specification. This datasheet gives what the chip's top level must know to
 place, connect, clock, power and test the block.
 
 Every figure below names the run that gave it. The figures are those of
-release 1.0 (commit 70b7c29), its sign-off run and the views written from
-its final database. The block is not signed off (section 9), and the
-figures will change with the next pass.
+pass-12, the layout of commit 104c98b, its sign-off run at commit 0b5587d
+and the views written from its final database (runs/pass-12.rst). The
+block is not signed off (section 9), and the figures will change with the
+next pass. Release 1.0 (commit 70b7c29) remains the last release.
 
 The block is delivered as the views below. They are built by `make views`
 from the final database, and `make views-check` reads each one back in the
@@ -111,10 +112,10 @@ The constraints drive both clock ports with BUFx2, as every other input.
 
 The tree of each clock starts at its port. The spread of the register
 arrivals is given below. It was measured by the project's own figures on
-the final database of release 1.0, with the SDC's driving cell at the
-clock port.
+the final database of pass-12, with the SDC's driving cell at the clock
+port.
 
-.. list-table:: Register clock arrivals, release 1.0, ps
+.. list-table:: Register clock arrivals, pass-12, ps
    :header-rows: 1
 
    * - Corner
@@ -123,52 +124,54 @@ clock port.
      - `aclk` insertion
      - `aclk` skew
    * - SS
-     - 518.3 to 771.0
-     - 252.7
-     - 614.6 to 668.5
-     - 53.9
+     - 458.4 to 765.3
+     - 306.9
+     - 578.1 to 615.4
+     - 37.3
    * - TT
-     - 388.9 to 565.7
-     - 176.8
-     - 439.4 to 481.2
-     - 41.8
+     - 338.1 to 570.2
+     - 232.1
+     - 409.7 to 431.4
+     - 21.8
    * - FF
-     - 318.8 to 455.3
-     - 136.6
-     - 338.3 to 372.4
-     - 34.1
+     - 271.6 to 460.1
+     - 188.6
+     - 313.7 to 330.2
+     - 16.4
 
 The timing models count from the clock ports without a driving cell,
 and so with an ideal transition there, because write_timing_model would
 count the driving cell into every arc. Each model holds the minimum
 and maximum clock tree paths and states, in its library comment, the mean
 arrival over the block's registers. Those of the models written from the
-final database of release 1.0 are listed below.
+final database of pass-12 are listed below.
 
-.. list-table:: Mean register arrival in the timing models, release 1.0, ps
+.. list-table:: Mean register arrival in the timing models, pass-12, ps
    :header-rows: 1
 
    * - Corner
      - `clk`
      - `aclk`
    * - SS
-     - 569.4
-     - 519.2
+     - 500.1
+     - 471.4
    * - TT
-     - 432.8
-     - 378.9
+     - 376.3
+     - 345.8
    * - FF
-     - 356.7
-     - 296.9
+     - 306.2
+     - 272.2
 
 The top level must balance the registers that exchange data with the
 block against the block's mean register arrival. Its clock must
 therefore reach `clk` and `aclk` earlier than its own registers by these
-figures. In release 1.0 every port register of `aclk` and all but one of
-`clk` lie within 44.5 ps of the mean arrival at every corner. The
-exception, the channel store's `read_data[243]`, lies 114.4 ps from the
-mean at SS (sign-off run of release 1.0), so a top level balanced to the
-mean sees that register late.
+figures. In pass-12 every port register of `aclk` lies within 44.5 ps of
+the mean arrival, but 339 of the 540 port registers of `clk` do not at SS
+(246 at TT, 192 at FF). The worst, the FFT input's entry registers
+(`u_fft_input/entry_data[0][181]`), lie 173.1 ps after the mean at SS,
+132.0 ps at TT and 108.2 ps at FF (sign-off run of pass-12), so a top
+level balanced to the mean sees those registers late, which helps setup
+and costs hold on the `fft_` inputs.
 
 4. Port timing
 ==============
@@ -226,27 +229,25 @@ The timing models were read back in OpenSTA with the functional SDC's port
 budgets and ideal clocks. OpenSTA then takes each model's own clock tree
 path off the clock at its pin, as a top level balanced to the block's
 registers does. The models carry no OCV derates. On the models written
-from release 1.0 the worst port slacks were:
+from pass-12 the worst port slacks were:
 
-.. list-table:: Port slack on the timing models written from release 1.0
+.. list-table:: Port slack on the timing models written from pass-12
    :header-rows: 1
 
    * - Corner
      - Setup
      - Hold
    * - SS
-     - 167.7 ps at `fft_valid`
-     - 176.0 ps at `s_axi_bresp[1]`
+     - 52.0 ps at `s_axi_wready`
+     - 181.3 ps at `s_axi_wdata[4]`
    * - TT
-     - 253.8 ps at `dm_valid`
-     - 118.8 ps at `s_axi_bresp[1]`
+     - 243.6 ps at `fft_valid`
+     - 115.5 ps at `s_axi_araddr[3]`
    * - FF
-     - 292.0 ps at `fft_ready`
-     - 85.7 ps at `s_axi_bresp[1]`
+     - 292.4 ps at `fft_valid`
+     - 80.6 ps at `s_axi_araddr[3]`
 
-Release 1.0's own read-back also set the negative mean arrival on the
-model's clock pin, which took the tree off a second time and gave -401.7 ps
-of setup at SS. The check no longer does. OpenSTA subtracts the tree's
+OpenSTA subtracts the tree's
 minimum or maximum path rather than the mean arrival that the block's
 budgets count from, so the models' port slacks are not the flat sign-off's
 figures, and a top level should still be checked flat (section 9).
@@ -324,13 +325,12 @@ a 21.6 um pitch, from y = 1.07 um to 180.9 um left of the notch and to
      - 1.6 um on a 21.6 um pitch
 
 The chip's grid must join every M9 strap and must put no M8 over the
-block. The sign-off run of release 1.0 found a static drop of 0.59% on VDD
-(4.1 mV) and 2.113% on VSS (14.8 mV, at a clock delay cell at (113.6,
-52.4) um) with every M9 strap held at its ideal supply, against the
-specification's 2% per rail, so VSS is open (section 9; pass-2 had 0.57%
-and 0.51%). The drop of the chip's own grid up to these straps adds to
-these figures, so on VDD the chip's grid may take at most 1.41% at the
-straps, and on VSS the block leaves none until its own drop is repaired. The figures rest
+block. The sign-off run of pass-12 found a static drop of 0.58% on VDD
+(4.03 mV) and 0.52% on VSS (3.61 mV), both at a symbol slot's SRAM, with
+every M9 strap held at its ideal supply, against the specification's 2%
+per rail. The drop of the chip's own grid up to these straps adds to
+these figures, so the chip's grid may take at most 1.42% on VDD and
+1.48% on VSS at the straps. The figures rest
 on the power of the SRAMs' typical models and are estimates (section 10).
 
 8. Scan
@@ -339,73 +339,65 @@ on the power of the SRAMs' typical models and are estimates (section 10).
 In the shift mode `scan_en` and `test_mode` are both 1. Every clock gate is
 then open, the reset ports bypass the synchronizers, and each chain shifts
 from `scan_in[i]` to `scan_out[i]` at up to 200 MHz. Both ports are 0 in
-operation. The chains of release 1.0 are listed below, and
+operation. The chains of pass-12 are listed below, and
 `kerava_stbc_chains.txt` gives every flop in shift order.
 
-.. list-table:: Scan chains, release 1.0
+.. list-table:: Scan chains, pass-12
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
      - Data at `scan_out`
-   * - 0, 1, 3, 5
+   * - 0, 1, 2, 4, 5
      - `clk`
      - 1,396
      - As shifted in
-   * - 2, 4, 6
+   * - 3, 6
      - `clk`
      - 1,397
      - Inverted
    * - 7
      - `aclk`
-     - 96
-     - As shifted in
+     - 97
+     - Inverted
 
 Every scan flop passes its scan input on through its inverting output, so
 a chain with an odd number of flops inverts. The two stages of both reset
 synchronizers are on no chain. The project's shift simulation passes all
-eight chains of the final netlist of release 1.0 (2,922 cycles).
+eight chains of the final netlist of pass-12 (2,922 cycles).
 
 9. Sign-off status
 ==================
 
-The sign-off run of release 1.0 checked the routed database at SS, TT and
-FF in both modes on extracted parasitics, and ended SIGNOFF FAIL. It
-passed 20 checks, among them the bench, coverage and mutants, the
-gate-level simulation, equivalence of the synthesized and final netlists,
-placement, macros, the power grid, DRC, LVS, parasitics, power, the output
-budgets and the SDC checks. The checks listed below failed or are open.
+The sign-off run of pass-12 checked the routed database at SS, TT and FF
+in both modes on extracted parasitics, and ended SIGNOFF FAIL. It passed
+24 checks, among them the bench, coverage and mutants, the gate-level
+simulation, equivalence of the synthesized and final netlists, the RTL
+check, placement, macros, the power grid, routing, DRC, LVS, parasitics,
+IR drop, power, the output budgets and the SDC checks. The checks listed
+below failed or are open.
 
-.. list-table:: Checks not passed in the sign-off run of release 1.0
+.. list-table:: Checks not passed in the sign-off run of pass-12
    :header-rows: 1
 
    * - Check
      - Finding
-   * - slack
-     - Setup -31.5 ps at SS in `func` (32 endpoints), met at TT and FF.
-       Hold in `func` met at SS, -10.6 ps at TT and -17.7 ps at FF; in
-       `shift` -114.3 ps at SS at `aresetn` to the fabric synchronizer
-   * - crossings
-     - The first stage of each reset synchronizer feeds two flops
-   * - ir
-     - 2.113% on VSS (section 7)
    * - clocks
-     - One `clk` port register 114.4 ps from the mean arrival at SS
-       (limit 44.5 ps). Clock pin slew 121.2 ps at TT at 12 pins (limit
-       60 ps)
+     - Clock pin slew 70.9 ps at TT at 7 pins (limit 60 ps). Port
+       registers of `clk` up to 173.1 ps from the mean arrival at SS
+       (limit 44.5 ps, section 3.2)
+   * - slack
+     - Setup -51.5 ps at SS in `func` (5 endpoints, from `fft_valid`),
+       met at TT and FF. Hold -7.3 ps at FF and -2.9 ps at TT and SS at
+       one endpoint in both modes, from `scan_in[6]`
    * - electrical
-     - 413 pins over the 320 ps slew limit at SS
-   * - routing
-     - One spacing marker of the detailed router on the notch's edge
-   * - rtl
-     - 8 registers whose next state differs between RTL and netlist
+     - 145 pins over the 320 ps slew limit at SS, 55 at TT and 73 at FF
 
-Some checks did not run in full. DRC ran on 114 of the die's 570 windows,
-the kit has no antenna rules, and the ECO's database was rejected by its
-guard, so the final database is the routed one. The release bars were not
-applied. No timing of the block inside the chip has been run, since there
-is no top level yet.
+Some checks did not run in full. The kit has no antenna rules, and the
+detour stage's result was refused by its guard, so the final database is
+the routed one. The release bars were not applied. No timing of the
+block inside the chip has been run, since there is no top level yet.
 
 10. SRAM models
 ===============
@@ -417,8 +409,8 @@ Liberty model only, a LEF and no layout, which affects the figures below.
   with a derate of 10% either way, and is an estimate. This covers the
   block's own setup and hold figures and every arc of the timing models
   that passes through an SRAM.
-- The power of the SRAMs (27.26 of 31.96 mW at TT under the workload, in
-  the power windows and sign-off run of release 1.0) comes from their
+- The power of the SRAMs (27.24 of 31.00 mW at TT under the workload, in
+  the power windows and sign-off run of pass-12) comes from their
   Liberty model, so the IR drop of section 7 is an estimate.
 - The GDS holds the SRAMs as empty cells. DRC and LVS took them as their
   LEF pins, and the chip's GDS must merge the real SRAM layouts.

@@ -8,7 +8,7 @@ Run table
 
 Every run that decided something is listed below, with its record.
 runs/signoff.csv is written by the sign-off command (`signoff run
-signoff/kerava_stbc.toml --record`), last by pass-11 run 3's sign-off. Timing is
+signoff/kerava_stbc.toml --record`), last by pass-12's sign-off. Timing is
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup
 uncertainty, from the placed database with estimated parasitics and ideal
 clocks unless the stage says otherwise. Area is standard-cell area without
@@ -782,3 +782,12 @@ macros.
      - 0
      - 14,236
      - pass-11.rst
+   * - pass-12
+     - Full pass at 8 threads, synthesis to sign-off, after the 40 MHz pilot fix (layout at commit 104c98b, sign-off at 0b5587d, ECO repairs off): detour stage refused (router 1 violation, setup); SIGNOFF FAIL, 24 passed: clock pin slew at TT (70.9 ps), port registers 173.1 ps at SS, setup -51.5 ps, hold -7.3 ps FF, 145 slew pins; power windows fail (idle 15.8%, partial 49.8%)
+     - -51.5 (sign-off)
+     - -121 (sign-off)
+     - -7.3 FF (sign-off)
+     - 0
+     - 0
+     - 14,318
+     - pass-12.rst

@@ -9,45 +9,41 @@ one flat ASAP7 macro with a 1.125 GHz core clock (889 ps), a 562.5 MHz
 AXI4-Lite register interface and eight single-port SRAMs, in an outline with a
 notch that holds the FFT.
 
-![Units, SRAMs, notch and pin edges of pass-11 run 3](runs/pass-11/units.png)
+![Units, SRAMs, notch and pin edges of pass-12](runs/pass-12/units.png)
 
-The block is **not signed off**. The latest full run is pass-11
-(runs/pass-11.rst): one `make signoff` at 8 threads from synthesis, with
-the new M5 grid (commit 8da97b7 and the detour stage of cfc1e85, run 1),
-then the detour stage and everything after it again on run 1's ECO
-database at commit a99114b (run 3). Run 3's sign-off:
+The block is **not signed off**. The latest full run is pass-12
+(runs/pass-12.rst): one `make signoff` at 8 threads from synthesis, its
+layout at commit 104c98b, which corrects the 40 MHz pilot pattern to the
+standard's single-stream row (DR-54), and its sign-off at commit 0b5587d:
 
-    SIGNOFF FAIL kerava_stbc (not signed off): 23 passed; failed: routing, lvs, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL kerava_stbc (not signed off): 24 passed; failed: clocks; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Routing, LVS and slack failed only because their pending rows had become
-stale: the route left no marker and no short (the M5 strap fix, DR-50),
-setup is met at every corner (+7.2 ps at SS) and hold too (+5.3 ps at FF);
-those rows are removed. Electrical fails on one pin over the slew limit
-at SS (`u_pilot_tracker/digits_i[11]_reg/D`, 351 ps), which the flow timed
-under the limit; it is a pending row. The port registers, 80.4 ps from
-the mean clock arrival after run 1's route, are 38.3 ps from it (the
-detour stage now takes delay cells out in front of late port register
-leaves, DR-51). Of the project's own scripts, the power windows fail:
-idle 17.1% and partial load 50.0% of full load (limits 15% and 45%;
-pass-9 had 14.0% and 47.7% with a tree 35 ps earlier). Each open item is
-listed in `signoff/pending` with its figure, cause and attempts, and
+The bench, with the new check of the 40 MHz pilot packet against the sent
+symbols, coverage, mutants, gate-level simulation, equivalence, routing
+(no router violation), LVS, DRC and IR drop pass. The clocks check fails
+on clock pin slew at TT (70.9 ps at 7 pins, limit 60 ps) and on the port
+registers (173.1 ps from the mean at SS, limit 44.5 ps). Setup misses by
+51.5 ps at SS on an FFT input gate enable, hold by 7.3 ps at FF on one
+scan input path, and 145 pins are over the slew limit at SS. The detour
+stage, which repairs slew, hold and the port registers' clock on the
+routed database, was refused by its guard on one router violation and on
+setup, so the routed database went to the sign-off unrepaired
+(runs/pass-12.rst, section 2). Of the project's own scripts the power
+windows fail (idle 15.8%, partial load 49.8%; limits 15% and 45%). Each
+open item is listed in `signoff/pending` with its figure and cause, and
 release 1.0 (commit 70b7c29, runs/release-1.0.rst) remains the release.
+Pass-11 run 3 (commit a99114b, runs/pass-11.rst) had come nearer on the
+earlier RTL: one slew pin over, setup, hold and the port registers met.
 
-Found and fixed on the way (runs/pass-11.rst, review table DR-51 to
-DR-53): the detour stage stopped when the ECO had been rejected and so
-left run 1's 84 slew pins and its hold miss; and its slew buffers, in
-run 2, moved 13 nets' drivers onto their own outputs, which the sign-off's
-structure, equivalence and gate-level simulation checks caught; the
-stage's guard now refuses a net with no driver or two. A run 4 with the
-detour buffers chosen at 285 ps (commit c1fbe2c) was started for the last
-slew pin; its result is not in this landing.
+The ECO stage's repairs are off from pass-12 (`flow/config.mk`), so no ECO
+patch or script outside the flow applies to this layout.
 
 The views are rebuilt from this checkout by `make views` (every flow stage
 before it runs as needed) and read back by `make views-check`;
-`make gds-image` draws the routed metal (runs/pass-11/layout.png). The
-integration datasheet is doc/integration.rst, written for release 1.0.
+`make gds-image` draws the routed metal (runs/pass-12/layout.png). The
+integration datasheet is doc/integration.rst, written for pass-12.
 The flow's results depend on the thread count; `make` runs at 8 threads
-(`NUM_CORES`), pass-11's count.
+(`NUM_CORES`), pass-12's count.
 
 ## RTL freeze
 
@@ -69,7 +65,8 @@ stream gate on the unit's registered flags (DR-33), with its failing gate
 enable of pass-5 as the reason. After pass-6's synthesis, commit f3f8cf6
 made the combine sequencer's tone-cycle count `chain_total` itself at one
 lane, for the RTL check; it passes the bench, and the register check
-passes in pass-7's layout.
+passes in pass-7's layout. Commit 104c98b changed the 40 MHz pilot pattern to the
+standard's single-stream row (DR-54), in pass-12's layout.
 The outline follows from the
 synthesized area at 53% utilization of the notched core, with a 1.6:1 die
 and a notch of 40% by 35% of it, and is set in `flow/config.mk`:
@@ -88,48 +85,48 @@ and a notch of 40% by 35% of it, and is set in `flow/config.mk`:
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
 Timing is at SS with 5% OCV and 27 ps of setup uncertainty. Sign-off
-figures are those of pass-11 run 3, the latest full run (`make signoff`
-at 8 threads from synthesis at commit 8da97b7 with the detour stage of
-cfc1e85, run 1; the detour stage and after again at commit a99114b, run
-3; runs/pass-11.rst). Pass-9 run 3's figures are given beside them.
+figures are those of pass-12, the latest full run (`make signoff` at 8
+threads from synthesis, layout at commit 104c98b, sign-off at 0b5587d;
+runs/pass-12.rst). Pass-11 run 3's figures, on the RTL before the 40 MHz
+pilot fix, are given beside them.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, placed | within 5% of 889 ps (-44 ps) | WNS -32.6 ps after detailed placement, ideal clocks | pass-11 run 1 |
-| Core clock, after the tree | 889 ps at SS | WNS -90.3 ps after repair (pass-9: -31.0 ps) | pass-11 run 1 |
-| Core clock, global route | 889 ps at SS | WNS -20.8 ps after repair, no overflow (pass-9: -19.1 ps) | pass-11 run 1 |
-| Core clock, routed and extracted | 889 ps at SS, TT and FF | met: +7.2 ps at SS, +123.8 ps at TT, +170.8 ps at FF (pass-9 run 3: -4.4 ps). The flow's own view: -100.5 ps on the routed database, -61.1 ps after the detour stage, +7.2 ps after the final stage's flavour steps | pass-11 run 3 sign-off |
-| Output budgets | met | met | pass-11 run 3 sign-off |
-| Hold, routed and extracted | met at SS, TT and FF in both modes | met: +5.3 ps at FF, +9.9 ps at TT, +16.9 ps at SS (pass-11 run 1: -2.2 ps at FF; pass-9 run 3: +4.8 ps) | pass-11 run 3 sign-off |
-| Global-route overflow | none | 0 on M2 to M7 | pass-11 run 1 |
-| Routing and DRC | no violation | 0 router markers after the detour stage's route (pass-10 run 3: 5 at the third slot's east edge); DRC pass on the 114 windows drawn | pass-11 run 3 sign-off |
-| LVS | clean | pass (the kit has no LVS deck; metal and vias are traced to the cells' pins) (pass-10 run 3: 2 shorts) | pass-11 run 3 sign-off |
-| RTL to netlist registers | every register equal | pass; 18 of 31,042 compare points rest on 20,000 random cycles (the tool's note) | pass-11 run 3 sign-off |
-| Gate-level simulation | every bench run passes | 24 of 24 | pass-11 run 3 sign-off |
-| Reset synchronizers | first stage feeds one flop | pass | pass-11 run 3 sign-off |
-| Static IR drop | at most 2% per rail | VDD 0.58%, VSS 0.57% | pass-11 run 3 sign-off |
-| Clock pin slew at TT | at most 60 ps | met, worst 50.6 ps at every register and SRAM clock pin (clocks check, 16 of 16) | pass-11 run 3 sign-off |
-| Port registers from the mean clock arrival | at most 44.5 ps at every corner | met: 38.3 ps at SS, 33.8 ps at TT, 35.7 ps at FF (pass-11 run 1: 80.4 ps at SS, 379 of 540 over) | pass-11 run 3 sign-off |
-| Slew | at most 320 ps | 1 pin over at SS in both modes, `u_pilot_tracker/digits_i[11]_reg/D` at 351 ps; open. TT and FF met (pass-11 run 1: 84 pins at SS; pass-10 run 3: 0) | pass-11 run 3 sign-off |
-| Lane cycles per pair (8 chains, 80 MHz) | at most 1,872 | 1,872 (one lane) | bench workload |
-| Phase latency after last pilot | at most 30 cycles | 27 | bench workload, back_to_back |
-| Last output after a pair's last tone | at most 2,250 cycles | 1,955 | bench workload |
-| Coverage, main bench | 90% of lines and branches | 92.8% lines, 95.2% branches | pass-11 run 3 sign-off |
-| Mutants, main bench alone | 85% at a release | 86.7% (26 of 30) | pass-11 run 3 sign-off |
-| Placed cells | about 96,000 (spec 10, corrected) | 96,234 synthesized, 106,293 after the final stage | pass-11 run 3 |
-| Utilization of the notched core | 53% at placement | 53.5% at the floorplan with taps, 55.9% after the final stage | pass-11 run 3 own figures |
-| SLVT share | at most 28% of cells | 8.5% after the final stage | pass-11 run 3 own figures |
-| Gated flops | at least 90% (plan 98%) | 99.90% | pass-11 run 3 own figures |
-| Insertion delay and skew, `clk` | reported | SS 543.9 to 752.5 ps (skew 208.6), TT 403.1 to 545.4 (142.3), FF 313.2 to 430.7 (117.6) (pass-9 run 3 SS skew 149.3) | pass-11 run 3 own figures |
-| Insertion delay and skew, `aclk` | reported | SS 604.3 to 648.2 ps (43.9), TT 429.0 to 456.2 (27.3), FF 328.2 to 345.3 (17.1) | pass-11 run 3 own figures |
-| Hold buffers after the tree | at most 2,000 (spec 7) | 6,868 at the tree stage, 1,607 at global route, none kept from the ECO (rejected), 117 in the detour stage; open (pass-9: 7,583, 178, 2,093) | pass-11 runs 1 and 3 |
-| Standard-cell power, full load at TT | reported | 3.79 mW (standard cells, own power windows) | pass-11 run 3 |
-| Idle and partial-load power | at most 15% and 45% of full load | 0.646 mW (17.1%, open) and 1.892 mW (50.0%, open) of 3.787 mW (pass-9 run 3: 14.0% and 47.7%) | pass-11 run 3 power windows |
-| SRAM power at TT, full, idle and partial load | reported, estimate | 27.24, 25.03 and 26.07 mW on the typical-only Liberty | pass-11 run 3 power windows |
-| Scan shift, eight chains | every chain shifts | all eight pass on the final netlist | pass-11 run 3 |
-| Four-state reset | no control output unknown after reset | pass | pass-11 run 3 (make xcheck) |
+| Core clock, placed | within 5% of 889 ps (-44 ps) | WNS -43.6 ps after detailed placement, ideal clocks (pass-11: -32.6 ps) | pass-12 |
+| Core clock, after the tree | 889 ps at SS | WNS -114.5 ps after repair (pass-11: -90.3 ps) | pass-12 |
+| Core clock, global route | 889 ps at SS | WNS -60.0 ps after repair, no overflow (pass-11: -20.8 ps) | pass-12 |
+| Core clock, routed and extracted | 889 ps at SS, TT and FF | open: -51.5 ps at SS on 5 endpoints (`fft_valid` to the FFT input's cloned entry gate), +102.5 ps at TT, +180.4 ps at FF (pass-11 run 3: +7.2 ps at SS). The flow's own view: -83.6 ps on the routed database, -52.0 ps after the final stage's flavour steps | pass-12 sign-off |
+| Output budgets | met | met | pass-12 sign-off |
+| Hold, routed and extracted | met at SS, TT and FF in both modes | open: -7.3 ps at FF, -2.9 ps at TT and SS, one endpoint (`scan_in[6]` to a channel estimator scan input) (pass-11 run 3: +5.3 ps at FF) | pass-12 sign-off |
+| Global-route overflow | none | 0 on M2 to M7 | pass-12 |
+| Routing and DRC | no violation | 0 router violations after the route (the detour stage's route, which left 1, was refused); DRC pass | pass-12 sign-off |
+| LVS | clean | pass (the kit has no LVS deck; metal and vias are traced to the cells' pins) | pass-12 sign-off |
+| RTL to netlist registers | every register equal | pass | pass-12 sign-off |
+| Gate-level simulation | every bench run passes | 24 of 24 | pass-12 sign-off |
+| Reset synchronizers | first stage feeds one flop | pass | pass-12 sign-off |
+| Static IR drop | at most 2% per rail | VDD 0.58%, VSS 0.52% | pass-12 sign-off |
+| Clock pin slew at TT | at most 60 ps | fails: 70.9 ps at 7 of 9,875 pins, worst `u_channel_estimator/hold_index[5][1]_reg/CLK` (pass-11 run 3: 50.6 ps) | pass-12 sign-off |
+| Port registers from the mean clock arrival | at most 44.5 ps at every corner | open: 173.1 ps at SS (339 of 540 over), 132.0 ps at TT, 108.2 ps at FF (pass-11 run 3: 38.3 ps at SS) | pass-12 sign-off |
+| Slew | at most 320 ps | open: 145 pins over at SS, 55 at TT, 73 at FF, worst 627 ps (pass-11 run 3: 1 pin) | pass-12 sign-off |
+| Lane cycles per pair (8 chains, 80 MHz) | at most 1,872 | 1,872 (one lane) | bench workload, pass-12 sign-off |
+| Phase latency after last pilot | at most 30 cycles | 27 | bench workload and back_to_back, pass-12 sign-off |
+| Last output after a pair's last tone | at most 2,250 cycles | 1,955 | bench workload, pass-12 sign-off |
+| Coverage, main bench | 90% of lines and branches | 92.8% lines, 94.7% branches (95.2% of branches with the clock gating bench) | pass-12 sign-off |
+| Mutants, main bench alone | 85% at a release | 86.7% (26 of 30); 93.3% with the clock gating bench | pass-12 sign-off |
+| Placed cells | about 96,000 (spec 10, corrected) | 96,212 synthesized, 107,424 after the final stage | pass-12 |
+| Utilization of the notched core | 53% at placement | 53.5% at the floorplan with taps, 56.1% after the final stage | pass-12 own figures |
+| SLVT share | at most 28% of cells | 8.8% after the final stage | pass-12 own figures |
+| Gated flops | at least 90% (plan 98%) | 99.90% | pass-12 own figures |
+| Insertion delay and skew, `clk` | reported | SS 458.4 to 765.3 ps (skew 306.9), TT 338.1 to 570.2 (232.1), FF 271.6 to 460.1 (188.6) (pass-11 run 3 SS skew 208.6) | pass-12 own figures |
+| Insertion delay and skew, `aclk` | reported | SS 578.1 to 615.4 ps (37.3), TT 409.7 to 431.4 (21.8), FF 313.7 to 330.2 (16.4) | pass-12 own figures |
+| Hold buffers after the tree | at most 2,000 (spec 7) | 8,561 at the tree stage, 1,307 at global route, none kept from the detour stage (refused); open (pass-11: 6,868, 1,607, 117) | pass-12 |
+| Standard-cell power, full load at TT | reported | 3.76 mW (standard cells, own power windows) | pass-12 |
+| Idle and partial-load power | at most 15% and 45% of full load | 0.593 mW (15.8%, open) and 1.871 mW (49.8%, open) of 3.760 mW (pass-11 run 3: 17.1% and 50.0%) | pass-12 power windows |
+| SRAM power at TT, full, idle and partial load | reported, estimate | 27.24, 25.03 and 26.07 mW on the typical-only Liberty | pass-12 power windows |
+| Scan shift, eight chains | every chain shifts | all eight pass on the final netlist (2,922 cycles) | pass-12 |
+| Four-state reset | no control output unknown after reset | pass | pass-12 (make xcheck) |
 | CI time | aim of 20 minutes | 18 minutes 53 s on a clean clone of a99114b, with a flow run beside it ("ci: 6 passed, 0 failed") | CI |
-| Hand-off views | build and read back | VIEWS PASS (LEF, Liberty SS/TT/FF, netlist, GDS) | pass-11 run 3 |
+| Hand-off views | build and read back | VIEWS PASS (LEF, Liberty SS/TT/FF, netlist, GDS) | pass-12 |
 
 The design is one flat macro, so timing across a hierarchy of hardened
 blocks does not apply.
@@ -145,7 +142,7 @@ Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 and
 | `make ci` | The test command: model self-check, case files against their generator, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the four-state reset check |
 | `make synth` | Synthesized netlist and cells per unit |
 | `make floorplan`, `make place`, `make dplace` | Floorplan with power grid and pins, global placement with scan, detailed placement |
-| `make cts`, `make grt`, `make route`, `make eco` | Clock trees and repair; the trees balanced again on a first global route (`flow/grt_refine.tcl`), then global route and repair with decap and fill; detailed route; ECO on the routed database (enable logic copied beside far port-fed gates, `flow/enables.tcl`; hold buffers taken off paths that miss setup, `flow/hold_trim.tcl`; then slew, setup and hold repair and a new route), kept only if no worse |
+| `make cts`, `make grt`, `make route`, `make eco` | Clock trees and repair; the trees balanced again on a first global route (`flow/grt_refine.tcl`), then global route and repair with decap and fill; detailed route; ECO on the routed database (enable logic copied beside far port-fed gates, `flow/enables.tcl`; hold buffers taken off paths that miss setup, `flow/hold_trim.tcl`; then slew, setup and hold repair and a new route), kept only if no worse; the repairs are off by default (`ECO_REPAIR_SETUP`, `ECO_REPAIR_HOLD`, `ECO_REPAIR_DESIGN`), and with nothing to repair the stage keeps the routed database |
 | `make detour` | On the routed database: delay cells taken out in front of port register clock leaves more than 20 ps after the mean of `clk` (`flow/port_clock.tcl`), hold repair at a 3 ps margin, and buffers halfway along the routed path of nets over the slew limit that the route took far around their pin box; only the nets they change are routed again (`flow/detour.tcl`, `flow/detours.tcl`), kept only if no worse and every net keeps one driver |
 | `make final`, `make gds`, `make views` | Final database (SLVT cells with setup slack to LVT, then the last setup and hold misses by threshold flavour on the extracted wires, then LVT cells with slack to RVT and the flavour step again, `flow/leakage.tcl` and `flow/final_timing.tcl`), DEF and netlist; GDS; abstract LEF with the chain listing, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode as read by the sign-off |
 | `make views-check`, `make views-check-self-test` | Reads each view back (LEF and netlist in OpenROAD, Liberty in OpenSTA with the port constraints, GDS in KLayout); the self-test damages the LEF and a Liberty and must fail |
