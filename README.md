@@ -12,8 +12,8 @@ notch that holds the FFT.
 ![Units, SRAMs, notch and pin edges of pass-12](runs/pass-12/units.png)
 
 The block is **not signed off**. The latest full run is pass-12
-(runs/pass-12.rst): one `make signoff` at 8 threads from synthesis, its
-layout at commit 104c98b, which corrects the 40 MHz pilot pattern to the
+(runs/pass-12.rst): `make views` and then `make signoff` at 8 threads
+from synthesis, its layout at commit 104c98b, which corrects the 40 MHz pilot pattern to the
 standard's single-stream row (DR-54), and its sign-off at commit 0b5587d:
 
     SIGNOFF FAIL kerava_stbc (not signed off): 24 passed; failed: clocks; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
@@ -85,8 +85,8 @@ and a notch of 40% by 35% of it, and is set in `flow/config.mk`:
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
 Timing is at SS with 5% OCV and 27 ps of setup uncertainty. Sign-off
-figures are those of pass-12, the latest full run (`make signoff` at 8
-threads from synthesis, layout at commit 104c98b, sign-off at 0b5587d;
+figures are those of pass-12, the latest full run (`make views` and
+`make signoff` at 8 threads from synthesis, layout at commit 104c98b, sign-off at 0b5587d;
 runs/pass-12.rst). Pass-11 run 3's figures, on the RTL before the 40 MHz
 pilot fix, are given beside them.
 
