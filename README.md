@@ -125,7 +125,7 @@ pilot fix, are given beside them.
 | SRAM power at TT, full, idle and partial load | reported, estimate | 27.24, 25.03 and 26.07 mW on the typical-only Liberty | pass-12 power windows |
 | Scan shift, eight chains | every chain shifts | all eight pass on the final netlist (2,922 cycles) | pass-12 |
 | Four-state reset | no control output unknown after reset | pass | pass-12 (make xcheck) |
-| CI time | aim of 20 minutes | 18 minutes 53 s on a clean clone of a99114b, with a flow run beside it ("ci: 6 passed, 0 failed") | CI |
+| CI time | aim of 20 minutes | 26 minutes 27 s on a clean clone of 96c3637 with an empty HOME ("ci: 6 passed, 0 failed"), over the aim; the bench now holds the 40 MHz pilot packet (pass-11: 18 minutes 53 s) | CI |
 | Hand-off views | build and read back | VIEWS PASS (LEF, Liberty SS/TT/FF, netlist, GDS) | pass-12 |
 
 The design is one flat macro, so timing across a hierarchy of hardened
