@@ -150,12 +150,32 @@ export ECO_DETOUR_SLEW_PS   ?= 285
 # entry registers 43 to 82 ps late, and the sign-off's bar is 44.5 ps.
 export ECO_PORT_CLOCK_HIGH_PS ?= 20
 export ECO_PORT_CLOCK_LOW_PS  ?= 30
+# Then each clock buffer that drives leaves still later than the bound
+# gets copies of its own kind beside groups of at most this many of them
+# (0: off), and leaves more than ECO_PORT_CLOCK_LOW_PS before the mean
+# take delay cells. Pass-12's route left the FFT input entry registers
+# of one cloned gate 114 to 182 ps after the mean behind one BUFx12f that
+# drove 30 leaves, and one leaf of that gate 76 ps before it.
+export ECO_PORT_CLOCK_SPLIT   ?= 6
+# Then each clock net with a register clock pin over this at SS hands its
+# register clock pins to copies of its driver, each beside a group of at
+# most ECO_CLOCK_PIN_GROUP of them (0: off); the sign-off's bar is 60 ps
+# at TT, about 8% under the slow corner's slews (pass-12: 77.2 ps in the
+# flow at SS, 70.9 ps in the sign-off at TT)
+export ECO_CLOCK_PIN_SLEW_PS  ?= 55
+export ECO_CLOCK_PIN_GROUP    ?= 10
+# Then hold buffers on paths that miss setup go where their hold slack
+# allows (flow/hold_trim.tcl, at ECO_HOLD_MARGIN_PS; 1: on)
+export ECO_DETOUR_HOLD_TRIM   ?= 1
 # Then hold repair at this margin (1: on), whose cells are placed and
 # whose nets are drawn again with the buffers' nets. Pass-11's ECO was
 # rejected on setup and its route left one sign-off hold miss at FF
 # (-2.2 ps at a symbol store SRAM's data input).
 export ECO_DETOUR_HOLD      ?= 1
 export ECO_DETOUR_HOLD_MARGIN_PS ?= 3
+# Routes again, each of the signal nets at the markers that the detour
+# route left (0: none)
+export ECO_DETOUR_REROUTES  ?= 1
 # Hold is lost from the repair's own figure to the extraction of the
 # ECO's new route: about 10 ps in release 1.0 (-3.3 ps after a 5 ps
 # margin) and 22 ps in pass-5 (-7.1 ps after 15 ps). A margin of 25 ps
@@ -168,9 +188,10 @@ export ECO_HOLD_MARGIN_PS   ?= 15
 # pass-8's routed database setup repair stopped with GRT-0703 under it.
 export ECO_ESTIMATE_NEW_NETS ?= 0
 # Port-fed gate enables whose last logic cell stands farther than this
-# from the gate get a copy beside it (0: off). On pass-6's tree database
-# with the same repair, the skid entries' cloned gates went from -51.9 ps
-# to met with the copies, their enable logic having stood 215 um away.
+# from the gate get a copy beside it, in the detour stage (0: off). On
+# pass-6's tree database with the same repair, the skid entries' cloned
+# gates went from -51.9 ps to met with the copies, their enable logic
+# having stood 215 um away.
 export ECO_LOCAL_ENABLES_UM ?= 60
 # Buffers and inverters of low drive whose net spans more than their reach
 # take a stronger cell (flow/long_nets.tcl), on the routed wires and again

@@ -367,59 +367,144 @@ proc route_open_nets {block drc_file log_file} {
     return [string range $pin 0 [expr {[string last / $pin] - 1}]]
 }
 
-# The whole step on a routed database with its extracted wires read: the
-# buffers, their placement with every other cell held, and a route of the
-# nets they change and of the nets at the ECO's router markers. Returns
-# the number of buffers and the number of marker nets routed again.
-proc fix_detours {block ratio report drc_file} {
-    remove_fillers
-    global_route -start_incremental
-    set touched {}
-    set moved {}
-    # Port register leaves later than the bound lose delay cells
-    # (flow/port_clock.tcl)
-    if {$::env(ECO_PORT_CLOCK_HIGH_PS) > 0} {
-        lassign [trim_port_leaves $block $::env(ECO_PORT_CLOCK_HIGH_PS) $::env(ECO_PORT_CLOCK_LOW_PS) $report] \
-            trimmed nets
-        foreach name $nets {
-            dict set touched $name 1
-        }
-        puts "Detours: $trimmed clock delay cells removed in front of port register leaves"
+# Master and place of every instance and the pins of every signal net,
+# to find what the stage's edits touched. The place counts: a new cell
+# can take the name of one that an edit removed (the delay cells of a
+# clock leaf, named by their leaf and a serial).
+proc detour_snapshot {block} {
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
-    # Hold repair with a small margin, after the leaves have moved; its
-    # new and resized cells are placed and their nets drawn again
-    if {$::env(ECO_DETOUR_HOLD)} {
-        set before {}
-        foreach inst [$block getInsts] {
-            dict set before [$inst getName] [[$inst getMaster] getName]
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
         }
-        repair_timing -hold -hold_margin $::env(ECO_DETOUR_HOLD_MARGIN_PS) \
-            -setup_margin $::env(HOLD_SETUP_MARGIN_PS) -max_buffer_percent 2 -verbose
-        set changed 0
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-                lappend moved $inst
-                incr changed
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                        dict set touched [$net getName] 1
-                    }
+        set names [lmap iterm [$net getITerms] {$iterm getName}]
+        dict set pins [$net getName] [lsort $names]
+    }
+    list $masters $pins
+}
+
+# Instances that are new or changed their master or place since the
+# snapshot, and the signal nets that are new, changed their pins, or
+# touch such an instance
+proc detour_changes {block snapshot} {
+    lassign $snapshot masters pins
+    set moved {}
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]
+            || [dict get $masters $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+            lappend moved $inst
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set touched [$net getName] 1
                 }
             }
         }
-        puts $report "Hold repair at a $::env(ECO_DETOUR_HOLD_MARGIN_PS) ps margin: $changed cells new or resized"
-        puts "Detours: hold repair, $changed cells new or resized"
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $pins $name]
+            || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+            dict set touched $name 1
+        }
+    }
+    list $moved [dict keys $touched]
+}
+
+# The whole step on a routed database with its extracted wires read, in
+# this order: the port registers' clock (delay cells off late leaves,
+# early leaves delayed, late leaves' drivers split), clock nets with slow
+# register clock pins split, hold buffers that only cost setup,
+# copies of far port-fed gate enables, hold repair, and the buffers on
+# detoured nets. The new and changed cells are placed with every other
+# cell held, and the nets they touch and the nets at the ECO's router
+# markers are routed again. Returns the number of new and changed cells,
+# the number of marker nets, the cell at which the route stopped (or
+# ""), and the number of nets drawn again.
+proc fix_detours {block ratio report drc_file {steps all}} {
+    set tag [expr {$steps eq "clock" ? "leaves" : "detours"}]
+    set route_drc [expr {$steps eq "clock" ? "leaves_drc.rpt" : "eco_detours_drc.rpt"}]
+    remove_fillers
+    global_route -start_incremental
+    set snapshot [detour_snapshot $block]
+    set high $::env(ECO_PORT_CLOCK_HIGH_PS)
+    set low $::env(ECO_PORT_CLOCK_LOW_PS)
+    # Port register leaves later than the bound lose delay cells
+    # (flow/port_clock.tcl)
+    if {$high > 0} {
+        lassign [trim_port_leaves $block $high $low $report] trimmed nets
+        puts "Detours: $trimmed clock delay cells removed in front of port register leaves"
+        # Early leaves are delayed before the split, whose copies' new
+        # nets have no wires yet: after the split, pass-12's entry leaves
+        # looked 40 ps early, took delay cells, and stood 54 to 75 ps late
+        # once routed
+        set delayed [delay_early_leaves $block $high $low $::env(CLOCK_DELAY_CELL) $report]
+        puts "Detours: $delayed early port leaves delayed"
+        if {$::env(ECO_PORT_CLOCK_SPLIT) > 0} {
+            set copies [split_late_drivers $block $high $::env(ECO_PORT_CLOCK_SPLIT) $report]
+            puts "Detours: $copies copies of late leaves' drivers"
+        }
+        lassign [port_spread $block] early late
+        puts $report [format "Port registers after the clock edits: %+.1f/%+.1f ps from the mean of clk (no wires on new nets)" $early $late]
+    }
+    # Register clock pin slew (flow/port_clock.tcl)
+    if {$::env(ECO_CLOCK_PIN_SLEW_PS) > 0} {
+        set split [split_slow_clock_pins $block $::env(ECO_CLOCK_PIN_SLEW_PS) $::env(ECO_CLOCK_PIN_GROUP) $report]
+        puts "Detours: $split clock nets split for clock pin slew"
+    }
+    # The rest in the second pass only
+    if {$steps eq "clock"} {
+        return [route_detour_changes $block $snapshot {} $report $tag $route_drc]
+    }
+    # Hold buffers on paths that now miss setup, where their hold slack
+    # allows and until their delay covers the miss and SETUP_MARGIN_PS
+    # (flow/hold_trim.tcl): the clock edits above move port
+    # registers' clocks earlier, and pass-12's hold repairs had put up to
+    # 14 buffers (about 650 ps at SS) on FFT data inputs ahead of entry
+    # registers whose clock was late; its detour stage took the clocks
+    # earlier and left the buffers, and setup went from -97.3 to -151.5 ps
+    if {$::env(ECO_DETOUR_HOLD_TRIM)} {
+        set trim_report [open $::reports/detours_hold_trim.txt w]
+        set trimmed [trim_hold_buffers $::env(ECO_HOLD_MARGIN_PS) 0.6 $::reports/detours_trim_paths.txt $trim_report \
+            $::env(SETUP_MARGIN_PS)]
+        close $trim_report
+        puts $report "Hold buffers removed from paths that miss setup: $trimmed (detours_hold_trim.txt)"
+        puts "Detours: $trimmed hold buffers removed from paths that miss setup"
+    }
+    # Port-fed gate enables far from their gates get a copy of their last
+    # logic cell beside the gate (flow/enables.tcl)
+    if {$::env(ECO_LOCAL_ENABLES_UM) > 0} {
+        set copies [localize_port_enables $block $::env(ECO_LOCAL_ENABLES_UM) $report]
+        puts $report "Enable copies: $copies"
+        puts "Detours: $copies enable copies"
+    }
+    # Hold repair with a small margin, after the edits above
+    if {$::env(ECO_DETOUR_HOLD)} {
+        set hold_before [llength [$block getInsts]]
+        repair_timing -hold -hold_margin $::env(ECO_DETOUR_HOLD_MARGIN_PS) \
+            -setup_margin $::env(HOLD_SETUP_MARGIN_PS) -max_buffer_percent 2 -verbose
+        puts $report "Hold repair at a $::env(ECO_DETOUR_HOLD_MARGIN_PS) ps margin: [expr {[llength [$block getInsts]] - $hold_before}] cells more"
     }
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::primary_vt]
-    set new [buffer_detoured_nets $block $master $ratio $report]
-    puts "Detours: [llength $new] buffers"
-    set markers [marker_nets $drc_file]
-    foreach inst $new {
-        dict set touched [[[$inst findITerm A] getNet] getName] 1
-    }
-    set new [concat $new $moved]
+    set buffers [buffer_detoured_nets $block $master $ratio $report]
+    puts "Detours: [llength $buffers] buffers"
+    return [route_detour_changes $block $snapshot [marker_nets $drc_file] $report $tag $route_drc]
+}
+
+# Places the new and changed cells with every other cell held and routes
+# the nets they touch and the marker nets again
+proc route_detour_changes {block snapshot markers report tag route_drc} {
+    lassign [detour_changes $block $snapshot] new touched
+    puts $report "Cells new or changed: [llength $new]; nets touched: [llength $touched]"
     if {[llength $new]} {
         set held {}
         foreach inst [$block getInsts] {
@@ -434,16 +519,15 @@ proc fix_detours {block ratio report drc_file} {
         }
     }
     global_route -end_incremental -allow_congestion
-    # The nets that lost loads, the buffers' new nets and the nets at the
-    # ECO's markers are drawn again on the incremental route's guides.
-    # Pass-9's ECO left 6 markers on
+    # The touched nets and the nets at the ECO's markers are drawn again
+    # on the incremental route's guides. Pass-9's ECO left 6 markers on
     # nets that the route stage had routed clean; drawn again alone, they
     # left 5 (runs/pass-10.rst).
     puts $report "Nets at the ECO's markers, routed again: [join $markers {, }]"
-    foreach name [concat [dict keys $touched] $markers] {
+    foreach name [concat $touched $markers] {
         destroy_wire $block $name
     }
-    if {![llength $new] && ![llength $markers] && ![dict size $touched]} {
+    if {![llength $new] && ![llength $markers] && ![llength $touched]} {
         place_fill
         return {0 0 "" 0}
     }
@@ -453,11 +537,31 @@ proc fix_detours {block ratio report drc_file} {
     }
     place_fill
     global_connect
-    set stopped [route_open_nets $block $::reports/eco_detours_drc.rpt $::reports/detours_route.log]
+    set stopped [route_open_nets $block $::reports/$route_drc $::reports/${tag}_route.log]
     if {$stopped eq ""} {
         puts $report [format "Router violations  %d after the detour buffers' route" [detailed_route_num_drvs]]
     }
-    return [list [llength $new] [llength $markers] $stopped [dict size $touched]]
+    # Markers left by that route: their signal nets are drawn again from
+    # the start, in up to ECO_DETOUR_REROUTES more routes. Pass-12's
+    # detour route left one short of a signal wire with VSS on M4 after
+    # 24 iterations, and its guard refused the stage for it.
+    for {set round 1} {$stopped eq "" && $round <= $::env(ECO_DETOUR_REROUTES)
+                       && [detailed_route_num_drvs] > 0} {incr round} {
+        set left [marker_nets $::reports/$route_drc]
+        if {![llength $left]} {
+            break
+        }
+        file copy -force $::reports/$route_drc $::reports/${tag}_drc_$round.rpt
+        foreach name $left {
+            destroy_wire $block $name
+        }
+        puts $report "Markers left, nets routed again (round $round): [join $left {, }]"
+        set stopped [route_open_nets $block $::reports/$route_drc $::reports/${tag}_route_$round.log]
+        if {$stopped eq ""} {
+            puts $report [format "Router violations  %d after route round %d" [detailed_route_num_drvs] $round]
+        }
+    }
+    return [list [llength $new] [llength $markers] $stopped [llength $touched]]
 }
 
 # Signal nets with loads and no driver, or with more than one driver

@@ -8,7 +8,6 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/repair.tcl
-source $flow_dir/enables.tcl
 source $flow_dir/hold_trim.tcl
 source $flow_dir/clock.tcl
 source $flow_dir/long_nets.tcl
@@ -94,21 +93,9 @@ if {$::env(ECO_LONG_NET_DRIVERS)} {
     puts "ECO: [upsize_long_net_drivers $block $long_report] drivers of long nets upsized on the routed wires"
 }
 
-# Port-fed gate enables far from their gates get a copy of their last
-# logic cell beside the gate (flow/enables.tcl); the repairs below then
-# buffer the copies' inputs. A make started before the setting existed
-# does not pass it, and the stage then takes the setting's default.
-if {![info exists ::env(ECO_LOCAL_ENABLES_UM)]} {
-    puts "ECO: ECO_LOCAL_ENABLES_UM not set, taken as 60 um"
-    set ::env(ECO_LOCAL_ENABLES_UM) 60
-}
-if {$::env(ECO_LOCAL_ENABLES_UM) > 0} {
-    set report [open $reports/eco_enables.txt w]
-    set copies [localize_port_enables $block $::env(ECO_LOCAL_ENABLES_UM) $report]
-    puts $report "Enable copies: $copies"
-    close $report
-    puts "ECO: $copies enable copies"
-}
+# Port-fed gate enables far from their gates get their copies in the
+# detour stage (flow/detour.tcl), which runs whether this stage repairs
+# or not.
 
 # Hold buffers that only cost setup go first (flow/hold_trim.tcl)
 proc trim_step {} {

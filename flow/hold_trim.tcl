@@ -15,44 +15,59 @@
 # The paths are read from report_checks' text: walking a path's points
 # with find_timing_paths and get_property crashed OpenROAD 26Q2
 # (PathExpanded::expand, signal 11) on pass-6's routed database.
-proc trim_hold_buffers {margin fast_share scratch report} {
+# With ENOUGH above 0, a path loses hold buffers only until their delay at
+# SS covers its setup miss and ENOUGH ps more, so that a path whose clock
+# was moved keeps the buffers it does not need to give up.
+proc trim_hold_buffers {margin fast_share scratch report {enough 0}} {
     report_checks -path_delay max -slack_max 0 -group_path_count 2000 \
         -endpoint_path_count 1 -digits 1 > $scratch
     set channel [open $scratch]
     set lines [split [read $channel] \n]
     close $channel
-    # Each path's hold* buffers, nearest the endpoint first
+    # Each path's hold* buffers, nearest the endpoint first, and its slack
     set paths {}
+    set slacks {}
     set current {}
+    set slack 0.0
     set lines_read 0
     foreach line $lines {
         if {[string match "Startpoint:*" $line]} {
             if {[llength $current]} {
                 lappend paths [lreverse $current]
+                lappend slacks $slack
             }
             set current {}
+            set slack 0.0
             incr lines_read
         } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)/Y\s+\((BUF\S+)\)} $line -> delay time inst master]} {
             if {[string match hold* [lindex [split $inst /] end]]} {
                 lappend current [list $inst $delay]
             }
+        } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack \(VIOLATED\)} $line -> value]} {
+            set slack $value
         }
     }
     if {[llength $current]} {
         lappend paths [lreverse $current]
+        lappend slacks $slack
     }
     if {$lines_read == 0 && [sta::worst_slack -max] < 0} {
         error "trim_hold_buffers: no path read from the setup report ($scratch)"
     }
     set candidates {}
-    foreach path $paths {
+    foreach path $paths path_slack $slacks {
         set consumed 0.0
+        set gained 0.0
         foreach entry $path {
             lassign $entry inst delay
+            if {$enough > 0 && $gained >= -$path_slack + $enough} {
+                break
+            }
             # A buffer already taken off for another path takes its delay
             # off this one too
             if {[dict exists $candidates $inst]} {
                 set consumed [expr {$consumed + $fast_share * $delay}]
+                set gained [expr {$gained + $delay}]
                 continue
             }
             set slack [get_property [get_pins $inst/Y] slack_min]
@@ -62,6 +77,7 @@ proc trim_hold_buffers {margin fast_share scratch report} {
             if {$slack - $consumed - $fast_share * $delay > $margin} {
                 dict set candidates $inst [list $slack $delay]
                 set consumed [expr {$consumed + $fast_share * $delay}]
+                set gained [expr {$gained + $delay}]
             }
         }
     }

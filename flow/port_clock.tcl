@@ -181,3 +181,269 @@ proc port_spread {block} {
     }
     list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]
 }
+
+# Port registers of clk by leaf driver: a dict from the leaf driver's name
+# to the offsets of its port registers from the mean of clk at the slow
+# corner (ps)
+proc port_leaf_offsets {block} {
+    lassign [clock_mean_late clk] mean names
+    set leaves {}
+    foreach name [port_registers $block] {
+        set iterm [[$block findInst $name] findITerm CLK]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $names [string map {\\ {}} [$iterm getName]]]} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver ne ""} {
+            dict lappend leaves [$driver getName] [expr {[pin_arrival $iterm] - $mean}]
+        }
+    }
+    return $leaves
+}
+
+# Leaves still later than the bound once their delay cells are gone hang
+# on a buffer whose routed net is slow: pass-12's route left one BUFx12f
+# below an FFT input entry gate driving 30 leaves over the entry bank
+# (68 fF, 78 ps of wire delay and 242 ps of slew at its far loads), and
+# its leaves 114 to 182 ps after the mean of clk with their delay cells,
+# 50 to 103 ps without them. Here each clock buffer with such leaves
+# below it, through their own delay cells, gets copies of its own kind,
+# fed from its own input net, each at the centre of a group of at most
+# SIZE of those branches and driving them; a buffer left without loads
+# goes.
+# Returns the number of copies.
+proc split_late_drivers {block high size report} {
+    set span [expr {$::env(CTS_CLUSTER_DIAMETER) * [$block getDbUnitsPerMicron]}]
+    # Late leaves by their driver
+    set late {}
+    dict for {leaf offsets} [port_leaf_offsets $block] {
+        if {[tcl::mathfunc::max {*}$offsets] <= $high} {
+            continue
+        }
+        set inst [$block findInst $leaf]
+        set input [$inst findITerm [lindex [clock_stage_pins $inst] 0]]
+        set above [net_driver [$input getNet]]
+        # Up through the leaf's own delay cells to the buffer it shares:
+        # the trim can leave the first of them, whose step is mostly the
+        # shared net's wire
+        while {$above ne "" && [string match clock_delay_* [$above getName]]
+               && [llength [[$input getNet] getITerms]] == 2} {
+            set input [$above findITerm A]
+            set above [net_driver [$input getNet]]
+        }
+        if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
+            continue
+        }
+        dict lappend late [$above getName] $input
+    }
+    set copies 0
+    dict for {name inputs} $late {
+        set driver [$block findInst $name]
+        set source [[$driver findITerm A] getNet]
+        set old [[$driver findITerm Y] getNet]
+        set xs {}
+        set ys {}
+        set sorted {}
+        foreach iterm $inputs {
+            lassign [$iterm getAvgXY] found x y
+            lappend sorted [list $iterm $x $y]
+            lappend xs $x
+            lappend ys $y
+        }
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $sorted]
+        set groups [leaf_groups $sorted $axis $size $span]
+        foreach group $groups {
+            set serial 0
+            while {[$block findInst port_clock_split_$serial] ne "NULL"
+                   || [$block findNet port_clock_split_net_$serial] ne "NULL"} {
+                incr serial
+            }
+            set cell [odb::dbInst_create $block [$driver getMaster] port_clock_split_$serial]
+            set net [odb::dbNet_create $block port_clock_split_net_$serial]
+            $net setSigType CLOCK
+            [$cell findITerm A] connect $source
+            [$cell findITerm Y] connect $net
+            set sx 0
+            set sy 0
+            foreach entry $group {
+                set iterm [lindex $entry 0]
+                $iterm disconnect
+                $iterm connect $net
+                incr sx [lindex $entry 1]
+                incr sy [lindex $entry 2]
+            }
+            $cell setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+            $cell setPlacementStatus PLACED
+            incr copies
+        }
+        puts $report [format "%s (%s): %d late leaves on %d copies" $name [[$driver getMaster] getName] \
+            [llength $inputs] [llength $groups]]
+        remove_unloaded_buffers $block $old
+    }
+    puts $report "Late leaf drivers: [dict size $late] split into $copies copies"
+    return $copies
+}
+
+# Leaves whose earliest port register is more than LOW before the mean of
+# clk take delay cells in front of them, to bring their port registers to
+# the mean without their latest passing HIGH. Pass-12's route left one
+# leaf hung directly on an FFT input entry gate 76 ps before the mean.
+# Returns the number of leaves delayed.
+proc delay_early_leaves {block high low cell report} {
+    set delayed 0
+    dict for {leaf offsets} [port_leaf_offsets $block] {
+        set earliest [tcl::mathfunc::min {*}$offsets]
+        set latest [tcl::mathfunc::max {*}$offsets]
+        if {$earliest >= -$low} {
+            continue
+        }
+        set shift [expr {min(-($earliest + $latest) / 2.0, $high - $latest)}]
+        if {$shift < 5.0} {
+            puts $report [format "%s: port registers %+.1f to %+.1f ps, no room to delay" $leaf $earliest $latest]
+            continue
+        }
+        set reached [delay_clock_input $block [$block findInst $leaf] $shift $cell]
+        puts $report [format "%s: port registers %+.1f to %+.1f ps, delayed %.1f ps (asked %.1f ps)" \
+            $leaf $earliest $latest $reached $shift]
+        incr delayed
+    }
+    puts $report "Early port leaves delayed: $delayed"
+    return $delayed
+}
+
+# ------------------------------------------------------------------
+# Clock pin slew on the routed parasitics
+# ------------------------------------------------------------------
+# Leaves are split at the tree stage on placement estimates, and the
+# route then lengthens some: pass-12's routed tree had register clock
+# pins up to 77.2 ps at SS (70.9 ps at TT in the sign-off, whose bar is
+# 60 ps), on nets of BUFx8 and BUFx12f drivers spread over 20 to 40 um.
+# Each clock buffer whose net has a register clock pin over LIMIT ps at
+# the slow corner hands its register clock pins to copies of itself, fed
+# from its own input net, each at the centre of a group of at most SIZE
+# of them; a buffer left without loads goes. The next stronger buffer in
+# place was tried first on pass-12's routed database: routed again, its
+# nets came out slower (62.6 to 84.7 ps at a BUFx8 made a BUFx12f).
+# Returns the number of nets split.
+proc split_slow_clock_pins {block limit size report} {
+    set span [expr {$::env(CTS_CLUSTER_DIAMETER) * [$block getDbUnitsPerMicron]}]
+    set slow_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set worst 0.0
+        set driver ""
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[is_register_clock $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+                lappend pins $iterm
+                set slew [get_property [get_pins [$iterm getName]] slew_max]
+                if {$slew ne "" && $slew > $worst} {
+                    set worst $slew
+                }
+            }
+        }
+        if {$worst > $limit && $driver ne ""} {
+            lappend slow_nets [list $net $driver $pins $worst]
+        }
+    }
+    set split 0
+    foreach entry $slow_nets {
+        lassign $entry net driver pins worst
+        if {![string match BUF* [[$driver getMaster] getName]] || [$driver findITerm A] eq "NULL"} {
+            puts $report [format "%s: worst register clock pin %.1f ps, driver %s (%s) left" \
+                [$net getName] $worst [$driver getName] [[$driver getMaster] getName]]
+            continue
+        }
+        set source [[$driver findITerm A] getNet]
+        set xs {}
+        set ys {}
+        set sorted {}
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] found x y
+            lappend sorted [list $iterm $x $y]
+            lappend xs $x
+            lappend ys $y
+        }
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set groups [leaf_groups [lsort -integer -index $axis $sorted] $axis $size $span]
+        set names {}
+        foreach group $groups {
+            set serial 0
+            while {[$block findInst clock_pin_copy_$serial] ne "NULL"
+                   || [$block findNet clock_pin_copy_net_$serial] ne "NULL"} {
+                incr serial
+            }
+            set copy [odb::dbInst_create $block [$driver getMaster] clock_pin_copy_$serial]
+            set copy_net [odb::dbNet_create $block clock_pin_copy_net_$serial]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $source
+            [$copy findITerm Y] connect $copy_net
+            set sx 0
+            set sy 0
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+                incr sx [lindex $item 1]
+                incr sy [lindex $item 2]
+            }
+            $copy setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+            $copy setPlacementStatus PLACED
+            lappend names [$copy getName]
+        }
+        puts $report [format "%s: worst register clock pin %.1f ps, %d register pins of %s (%s) on %s" \
+            [$net getName] $worst [llength $pins] [$driver getName] [[$driver getMaster] getName] [join $names {, }]]
+        remove_unloaded_buffers $block $net
+        incr split
+    }
+    puts $report "Clock nets split for register clock pin slew: $split"
+    return $split
+}
+
+# Each port leaf of clk with its port registers' offsets from the mean
+proc report_port_leaves {block channel} {
+    dict for {leaf offsets} [port_leaf_offsets $block] {
+        set inst [$block findInst $leaf]
+        set above [net_driver [[$inst findITerm [lindex [clock_stage_pins $inst] 0]] getNet]]
+        puts $channel [format "port leaf %s: %d port registers %+.1f to %+.1f ps, fed by %s" $leaf [llength $offsets] \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+            [expr {$above eq "" ? "a port" : [$above getName]}]]
+    }
+}
+
+# Clock nets with a register clock pin over LIMIT ps at the slow corner
+proc report_slow_clock_pins {block limit channel} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set worst 0.0
+        set count 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[is_register_clock $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+                set slew [get_property [get_pins [$iterm getName]] slew_max]
+                if {$slew ne "" && $slew > $limit} {
+                    incr count
+                    set worst [expr {max($worst, $slew)}]
+                }
+            }
+        }
+        if {$count} {
+            set box [$net getTermBBox]
+            puts $channel [format "slow clock net %s: %d register pins over %.1f ps, worst %.1f ps, driver %s (%s), pin box %.1f by %.1f um" \
+                [$net getName] $count $limit $worst [$driver getName] [[$driver getMaster] getName] \
+                [expr {[$box dx] / 1000.0}] [expr {[$box dy] / 1000.0}]]
+        }
+    }
+}
