@@ -157,6 +157,9 @@ export ECO_PORT_CLOCK_LOW_PS  ?= 30
 # of one cloned gate 114 to 182 ps after the mean behind one BUFx12f that
 # drove 30 leaves, and one leaf of that gate 76 ps before it.
 export ECO_PORT_CLOCK_SPLIT   ?= 6
+# In the second pass, on extracted wires, every leaf of clk later than
+# ECO_PORT_CLOCK_HIGH_PS loses delay cells as well (1: on)
+export ECO_CLOCK_TRIM_ALL     ?= 1
 # Then each clock net with a register clock pin over this at SS hands its
 # register clock pins to copies of its driver, each beside a group of at
 # most ECO_CLOCK_PIN_GROUP of them (0: off); the sign-off's bar is 60 ps

@@ -447,6 +447,12 @@ proc fix_detours {block ratio report drc_file {steps all}} {
         # nets have no wires yet: after the split, pass-12's entry leaves
         # looked 40 ps early, took delay cells, and stood 54 to 75 ps late
         # once routed
+        # In the second pass, on extracted wires, every late leaf of clk
+        # loses its delay cells too (ECO_CLOCK_TRIM_ALL)
+        if {$steps ne "clock" && $::env(ECO_CLOCK_TRIM_ALL)} {
+            lassign [trim_port_leaves $block $high $low $report all] trimmed_all nets_all
+            puts "Detours: $trimmed_all clock delay cells removed in front of late leaves"
+        }
         set delayed [delay_early_leaves $block $high $low $::env(CLOCK_DELAY_CELL) $report]
         puts "Detours: $delayed early port leaves delayed"
         if {$::env(ECO_PORT_CLOCK_SPLIT) > 0} {

@@ -84,12 +84,31 @@ proc net_driver {net} {
 
 # Trims the delay cells in front of late port register leaves. Returns a
 # list: the cells removed, and the nets whose wires must be drawn again.
-proc trim_port_leaves {block high low report} {
+#
+# With SCOPE "all" every leaf of clk is taken, port registers or not, and
+# a leaf without delay cells stays: on pass-12's routed database, after
+# the port leaves were brought near the mean, the FFT input's tone
+# registers, which the entry registers feed, stood 30 to 52 ps late at SS
+# (78 ps of skew from entry to tone at FF), and hold repair put 732
+# buffers in, most on those paths.
+proc trim_port_leaves {block high low report {scope port}} {
     lassign [clock_mean_late clk] mean names
-    puts $report [format "Port clock leaves: mean of clk %.1f ps, bound +%.1f/-%.1f ps" $mean $high $low]
-    # Port registers by leaf driver
+    puts $report [format "Clock leaves (%s): mean of clk %.1f ps, bound +%.1f/-%.1f ps" $scope $mean $high $low]
+    if {$scope eq "all"} {
+        set registers {}
+        foreach inst [$block getInsts] {
+            set iterm [$inst findITerm CLK]
+            if {$iterm ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]
+                && [dict exists $names [string map {\\ {}} [$iterm getName]]]} {
+                lappend registers [$inst getName]
+            }
+        }
+    } else {
+        set registers [port_registers $block]
+    }
+    # Registers by leaf driver
     set leaves {}
-    foreach name [port_registers $block] {
+    foreach name $registers {
         set iterm [[$block findInst $name] findITerm CLK]
         set net [$iterm getNet]
         if {$net eq "NULL" || ![dict exists $names [string map {\\ {}} [$iterm getName]]]} {
@@ -143,7 +162,7 @@ proc trim_port_leaves {block high low report} {
         # chain of buffers, as far as its earliest port register may go
         # (advance_clock_input stops within 10 ps past the shift asked)
         set advanced 0.0
-        if {![llength $cells]} {
+        if {![llength $cells] && $scope ne "all"} {
             set shift [expr {$earliest + $low - 10.0}]
             if {$shift > 5.0} {
                 set old [[$input getNet] getName]
