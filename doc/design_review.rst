@@ -617,6 +617,48 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
        flow/detours.tcl), seen failing on run 2's database (26 nets)
      - Pass-11 run 3 (runs/pass-11.rst, section 4)
 
+   * - DR-55
+     - Pass-12's route left the FFT input entry registers of one cloned
+       gate 114 to 182 ps after the mean of clk: one BUFx12f drove 30
+       leaves through 68 fF of routed wire (78 ps of wire delay, 242 ps of
+       slew at its far loads), where the global-route refinement had seen
+       them 90 ps early and given each leaf four or five delay cells. The
+       hold repairs had put up to 14 buffers on the FFT data inputs ahead
+       of those late registers. The detour stage's trim, timed on the old
+       wires with no wire on the changed nets, left the hold buffers and
+       the shared wire, and setup went from -97.3 to -151.5 ps; its route
+       of 602 nets left one marker after 24 iterations, and the stage was
+       refused. Register clock pins reached 77.2 ps at SS after the route
+     - Serious
+     - The detour stage runs in two passes (flow/detour.tcl,
+       DETOUR_STEPS). The first makes the clock edits alone, routes and
+       extracts them: delay cells off late port leaves, early port leaves
+       delayed, each buffer that still drives late leaves split into
+       copies beside groups of at most 6 (ECO_PORT_CLOCK_SPLIT), and each
+       clock net with a register clock pin over 55 ps at SS handed to
+       copies of its driver beside groups of at most 10 pins
+       (ECO_CLOCK_PIN_SLEW_PS). The second makes the clock edits again on
+       the extracted wires, every late leaf of clk included
+       (ECO_CLOCK_TRIM_ALL), takes hold buffers off paths that miss setup
+       until their delay covers the miss (flow/hold_trim.tcl), then repairs
+       hold and buffers detoured nets, and is judged against the ECO's
+       figures. Cells are found changed by master and place: a delay cell
+       can take the name of one the trim removed. A route's leftover
+       markers have their nets routed once more (ECO_DETOUR_REROUTES).
+       Upsizing slow clock drivers in place was tried first and came out
+       slower once routed (62.6 to 84.7 ps)
+     - Pass-13 (runs/pass-13.rst)
+   * - DR-56
+     - With the ECO's three repairs off, its test for a failing design was
+       always false, so the stage kept the routed database at once and
+       never reached its copies of far port-fed gate enables: pass-12's
+       sign-off missed setup by 51.5 ps from `fft_valid` to the FFT
+       input's cloned entry gate, whose enable AND3 stood 260 um away
+     - Serious
+     - The enable copies run in the detour stage's second pass
+       (ECO_LOCAL_ENABLES_UM), whether the ECO repairs or not
+     - Pass-13 (runs/pass-13.rst)
+
 5. Findings against the standard
 ================================
 

@@ -874,9 +874,10 @@ stand next to their pins with their enable logic. The placer does not
 place them so by itself: in pass-6 it put the FFT input's control, its
 unit gate and the skid entries' gates with the root gate at x 27 to 47 um,
 150 um from the FFT pins, and setup repair cloned the entries' gates next
-to the capture bank at the pins, away from their enable. The ECO therefore
-copies the last logic cell of each port-fed enable beside its gate when
-the two stand more than 60 um apart (flow/enables.tcl). The ungated flops are the reset synchronizers and the
+to the capture bank at the pins, away from their enable. The detour stage
+on the routed database therefore copies the last logic cell of each
+port-fed enable beside its gate when the two stand more than 60 um apart
+(flow/enables.tcl). The ungated flops are the reset synchronizers and the
 two wake-up registers, and at least 98% of flops are gated.
 
 The tree of `clk` is balanced to one insertion delay across the gated

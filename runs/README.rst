@@ -791,3 +791,12 @@ macros.
      - 0
      - 14,318
      - pass-12.rst
+   * - pass-13
+     - Detour stage in two passes, tried on pass-12's routed database at 8 threads (commit 7ebee7b and the trim of every late leaf after it): the clock pass stood (port registers -28.1/+50.8 ps of the mean, clock pin slew 54.9 ps at SS, router 0); the second pass's route of 1,835 nets had not converged; no final stage, no sign-off. A run from synthesis at ce87f9d repeated pass-12 up to the global route, and its route differed (setup -87.9 ps)
+     - -200.9 (clock pass, extracted)
+     - -17,481 (clock pass, extracted)
+     - -42.8 (clock pass, extracted)
+     - 0
+     - not run
+     - not measured
+     - pass-13.rst

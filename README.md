@@ -43,7 +43,19 @@ before it runs as needed) and read back by `make views-check`;
 `make gds-image` draws the routed metal (runs/pass-12/layout.png). The
 integration datasheet is doc/integration.rst, written for pass-12.
 The flow's results depend on the thread count; `make` runs at 8 threads
-(`NUM_CORES`), pass-12's count.
+(`NUM_CORES`), pass-12's count. At that count a second run from synthesis
+(pass-13's check, runs/pass-13.rst) gave pass-12's reports up to the global
+route, and its detailed route differed (setup -87.9 against -83.6 ps at SS).
+
+Since commit 7ebee7b the detour stage runs in two passes (DR-55, DR-56):
+the clock edits first, routed and extracted on their own, then hold, the
+enable copies and slew. **No layout has been signed off with it yet.** Its
+trial on pass-12's routed database (runs/pass-13.rst) took the port
+registers from +181.9 ps to within -28.1/+50.8 ps of the mean of `clk` and
+the register clock pin slew from 77.2 to 54.9 ps at SS in its first pass,
+routed clean; its second pass's route of 1,835 nets (870 new or changed
+cells, most of them hold buffers) had not converged when this was written,
+so pass-12's figures below still stand.
 
 ## RTL freeze
 
@@ -142,8 +154,8 @@ Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 and
 | `make ci` | The test command: model self-check, case files against their generator, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the four-state reset check |
 | `make synth` | Synthesized netlist and cells per unit |
 | `make floorplan`, `make place`, `make dplace` | Floorplan with power grid and pins, global placement with scan, detailed placement |
-| `make cts`, `make grt`, `make route`, `make eco` | Clock trees and repair; the trees balanced again on a first global route (`flow/grt_refine.tcl`), then global route and repair with decap and fill; detailed route; ECO on the routed database (enable logic copied beside far port-fed gates, `flow/enables.tcl`; hold buffers taken off paths that miss setup, `flow/hold_trim.tcl`; then slew, setup and hold repair and a new route), kept only if no worse; the repairs are off by default (`ECO_REPAIR_SETUP`, `ECO_REPAIR_HOLD`, `ECO_REPAIR_DESIGN`), and with nothing to repair the stage keeps the routed database |
-| `make detour` | On the routed database: delay cells taken out in front of port register clock leaves more than 20 ps after the mean of `clk` (`flow/port_clock.tcl`), hold repair at a 3 ps margin, and buffers halfway along the routed path of nets over the slew limit that the route took far around their pin box; only the nets they change are routed again (`flow/detour.tcl`, `flow/detours.tcl`), kept only if no worse and every net keeps one driver |
+| `make cts`, `make grt`, `make route`, `make eco` | Clock trees and repair; the trees balanced again on a first global route (`flow/grt_refine.tcl`), then global route and repair with decap and fill; detailed route; ECO on the routed database (hold buffers taken off paths that miss setup, `flow/hold_trim.tcl`; then slew, setup and hold repair and a new route), kept only if no worse; the repairs are off by default (`ECO_REPAIR_SETUP`, `ECO_REPAIR_HOLD`, `ECO_REPAIR_DESIGN`), and with nothing to repair the stage keeps the routed database |
+| `make detour` | On the routed database, in two passes (`flow/detour.tcl`, `flow/detours.tcl`, `flow/port_clock.tcl`). First the clock alone, routed and extracted: delay cells taken out in front of port register leaves more than 20 ps after the mean of `clk`, port leaves more than 30 ps early delayed, buffers that still drive late leaves split into copies beside their leaves, and clock nets with a register clock pin over 55 ps at SS handed to copies of their driver. Then, on the extracted wires, the clock edits again for every leaf of `clk`, hold buffers taken off paths that miss setup (`flow/hold_trim.tcl`), enable logic copied beside far port-fed gates (`flow/enables.tcl`), hold repair at a 3 ps margin, and buffers halfway along the routed path of nets over the slew limit that the route took far around their pin box. Only the nets they change are routed again; each pass is kept only if no worse, judged against the ECO's figures, and every net keeps one driver |
 | `make final`, `make gds`, `make views` | Final database (SLVT cells with setup slack to LVT, then the last setup and hold misses by threshold flavour on the extracted wires, then LVT cells with slack to RVT and the flavour step again, `flow/leakage.tcl` and `flow/final_timing.tcl`), DEF and netlist; GDS; abstract LEF with the chain listing, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode as read by the sign-off |
 | `make views-check`, `make views-check-self-test` | Reads each view back (LEF and netlist in OpenROAD, Liberty in OpenSTA with the port constraints, GDS in KLayout); the self-test damages the LEF and a Liberty and must fail |
 | `make unit-image` | Picture of the units' cells, the SRAMs with their pin edges, the notch and the pins (`IMAGE_DB` picks the stage) |
