@@ -647,7 +647,11 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
        markers have their nets routed once more (ECO_DETOUR_REROUTES).
        Upsizing slow clock drivers in place was tried first and came out
        slower once routed (62.6 to 84.7 ps)
-     - Pass-13 (runs/pass-13.rst)
+     - Pass-13's first pass on pass-12's routed database: port registers
+       -76.1/+181.9 to -28.1/+50.8 ps of the mean, clock pin slew 77.2 to
+       54.9 ps at SS, router 0 (runs/pass-13.rst, section 2). Open: the
+       second pass's route did not converge in the session, and no layout
+       with the stage has been signed off
    * - DR-56
      - With the ECO's three repairs off, its test for a failing design was
        always false, so the stage kept the routed database at once and
@@ -657,7 +661,9 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
      - Serious
      - The enable copies run in the detour stage's second pass
        (ECO_LOCAL_ENABLES_UM), whether the ECO repairs or not
-     - Pass-13 (runs/pass-13.rst)
+     - Open: pass-13's second pass made both copies (the AND3s stood 260
+       and 262 um from their gates) but has not produced a routed layout
+       (runs/pass-13.rst, section 3)
 
 5. Findings against the standard
 ================================
