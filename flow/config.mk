@@ -160,6 +160,14 @@ export ECO_PORT_CLOCK_SPLIT   ?= 6
 # In the second pass, on extracted wires, every leaf of clk later than
 # ECO_PORT_CLOCK_HIGH_PS loses delay cells as well (1: on)
 export ECO_CLOCK_TRIM_ALL     ?= 1
+# In both passes, ahead of the leaves, each clock gate without port
+# registers below it whose registers' mean stands later than
+# ECO_PORT_CLOCK_HIGH_PS takes its clock from higher up its chain of
+# buffers (1: on). Pass-12's route left the FFT input's tone registers
+# +28.7 to +52.3 ps at SS behind two delay cells in front of their
+# cloned gate, and hold repair put some 750 buffers on the entry to tone
+# paths.
+export ECO_GATE_ADVANCE       ?= 1
 # Then each clock net with a register clock pin over this at SS hands its
 # register clock pins to copies of its driver, each beside a group of at
 # most ECO_CLOCK_PIN_GROUP of them (0: off); the sign-off's bar is 60 ps
@@ -176,6 +184,9 @@ export ECO_DETOUR_HOLD_TRIM   ?= 1
 # (-2.2 ps at a symbol store SRAM's data input).
 export ECO_DETOUR_HOLD      ?= 1
 export ECO_DETOUR_HOLD_MARGIN_PS ?= 3
+# Ahead of that repair, cells on its paths one flavour slower where setup
+# keeps twice FINAL_SETUP_MARGIN_PS (1: on), as the final stage does
+export ECO_DETOUR_HOLD_FLAVOURS ?= 1
 # Routes again, each of the signal nets at the markers that the detour
 # route left (0: none)
 export ECO_DETOUR_REROUTES  ?= 1

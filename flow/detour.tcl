@@ -51,6 +51,8 @@ source $flow_dir/clock.tcl
 source $flow_dir/port_clock.tcl
 source $flow_dir/hold_trim.tcl
 source $flow_dir/enables.tcl
+source $flow_dir/leakage.tcl
+source $flow_dir/final_timing.tcl
 
 set steps [expr {[info exists ::env(DETOUR_STEPS)] ? $::env(DETOUR_STEPS) : "all"}]
 if {$steps ni {clock all}} {
@@ -78,7 +80,7 @@ read_constraints $::env(FLOW_SDC)
 foreach {name default} {ECO_DETOUR_BUFFERS 1 ECO_DETOUR_RATIO 1.5 GRT_UPPER_ADJUSTMENT 0.05 ECO_DETOUR_SLEW_PS 320
                          ECO_PORT_CLOCK_HIGH_PS 0 ECO_PORT_CLOCK_LOW_PS 30 ECO_DETOUR_HOLD 0
                          ECO_DETOUR_HOLD_MARGIN_PS 0 HOLD_SETUP_MARGIN_PS 0
-                         ECO_PORT_CLOCK_SPLIT 0 ECO_CLOCK_PIN_SLEW_PS 0 ECO_CLOCK_PIN_GROUP 10 ECO_CLOCK_TRIM_ALL 0 ECO_DETOUR_HOLD_TRIM 0
+                         ECO_PORT_CLOCK_SPLIT 0 ECO_CLOCK_PIN_SLEW_PS 0 ECO_CLOCK_PIN_GROUP 10 ECO_CLOCK_TRIM_ALL 0 ECO_GATE_ADVANCE 0 ECO_DETOUR_HOLD_FLAVOURS 0 FINAL_SETUP_MARGIN_PS 15 ECO_DETOUR_HOLD_TRIM 0
                          ECO_HOLD_MARGIN_PS 15 ECO_LOCAL_ENABLES_UM 0 ECO_DETOUR_REROUTES 0
                          CTS_CLUSTER_DIAMETER 40 CLOCK_DELAY_CELL BUFx2_ASAP7_75t_L SETUP_MARGIN_PS 10} {
     if {![info exists ::env($name)]} {

@@ -371,10 +371,17 @@ proc route_open_nets {block drc_file log_file} {
 # to find what the stage's edits touched. The place counts: a new cell
 # can take the name of one that an edit removed (the delay cells of a
 # clock leaf, named by their leaf and a serial).
+# A master's name without its threshold flavour: a flavour swap keeps the
+# cell's footprint, pins and wires (flow/leakage.tcl), so the cell is
+# neither placed nor routed again for it
+proc footprint {master} {
+    regsub {_75t_(SL|L|R)$} [$master getName] {}
+}
+
 proc detour_snapshot {block} {
     set masters {}
     foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        dict set masters [$inst getName] [list [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
     }
     set pins {}
     foreach net [$block getNets] {
@@ -387,7 +394,7 @@ proc detour_snapshot {block} {
     list $masters $pins
 }
 
-# Instances that are new or changed their master or place since the
+# Instances that are new or changed their footprint or place since the
 # snapshot, and the signal nets that are new, changed their pins, or
 # touch such an instance
 proc detour_changes {block snapshot} {
@@ -397,7 +404,7 @@ proc detour_changes {block snapshot} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $masters $name]
-            || [dict get $masters $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+            || [dict get $masters $name] ne [list [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]} {
             lappend moved $inst
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
@@ -441,6 +448,12 @@ proc fix_detours {block ratio report drc_file {steps all}} {
     # Port register leaves later than the bound lose delay cells
     # (flow/port_clock.tcl)
     if {$high > 0} {
+        # Late gates without port registers first, in both passes
+        # (ECO_GATE_ADVANCE)
+        if {$::env(ECO_GATE_ADVANCE)} {
+            set gates [advance_late_gates $block $high $low $report]
+            puts "Detours: $gates late clock gates advanced"
+        }
         lassign [trim_port_leaves $block $high $low $report] trimmed nets
         puts "Detours: $trimmed clock delay cells removed in front of port register leaves"
         # Early leaves are delayed before the split, whose copies' new
@@ -492,6 +505,25 @@ proc fix_detours {block ratio report drc_file {steps all}} {
         set copies [localize_port_enables $block $::env(ECO_LOCAL_ENABLES_UM) $report]
         puts $report "Enable copies: $copies"
         puts "Detours: $copies enable copies"
+    }
+    # Hold misses first by flavour alone, which places and routes nothing
+    # (flow/final_timing.tcl, ECO_DETOUR_HOLD_FLAVOURS): on pass-12's routed
+    # database the hold repair here put 755 buffers on 289 endpoints, and
+    # the route of the stage's 1,835 nets was left at 2,548 violations
+    # after 18 iterations
+    if {$::env(ECO_DETOUR_HOLD) && $::env(ECO_DETOUR_HOLD_FLAVOURS)} {
+        set swapped {}
+        slower_for_hold $::env(FINAL_SETUP_MARGIN_PS) $::env(ECO_DETOUR_HOLD_MARGIN_PS) \
+            [clock_network_cells $block] $::reports/detours_hold_paths.txt swapped $report
+        set flavours 0
+        dict for {name entry} $swapped {
+            lassign $entry inst master
+            if {[[$inst getMaster] getName] ne $master} {
+                incr flavours
+            }
+        }
+        puts $report "Cells one flavour slower for hold: $flavours"
+        puts "Detours: $flavours cells one flavour slower for hold"
     }
     # Hold repair with a small margin, after the edits above
     if {$::env(ECO_DETOUR_HOLD)} {

@@ -109,6 +109,60 @@ proc report_instance {name} {
     sta::sta_to_db_inst $cell
 }
 
+# Cells on the worst path to each endpoint under TARGET ps of hold slack
+# go one flavour slower, round by round, where their setup slack stays
+# above twice MARGIN ps; a cell that then keeps less than MARGIN goes
+# back. SWAPPED (a variable of the caller) gets each cell's first master.
+# The final stage runs it at a target of 0 ps, the detour stage ahead of
+# its hold repair (ECO_DETOUR_HOLD_FLAVOURS), whose buffers are new cells
+# to place and route on a routed database.
+proc slower_for_hold {margin target clock_cells scratch swappedVar report} {
+    upvar 1 $swappedVar swapped
+    set db [ord::get_db]
+    for {set round 0} {$round < 4} {incr round} {
+        lassign [leakage_figures] setup tns hold slew
+        if {$hold >= $target} {
+            break
+        }
+        lassign [path_cells min $target $clock_cells $scratch] paths names
+        set changed {}
+        foreach name $names {
+            set inst [report_instance $name]
+            set slack [instance_slack $inst]
+            if {$slack ne "inf" && $slack < 2 * $margin} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            set slower [flavour_step $master slower]
+            if {$slower eq ""} {
+                continue
+            }
+            if {![dict exists $swapped $name]} {
+                dict set swapped $name [list $inst $master]
+            }
+            $inst swapMaster [$db findMaster $slower]
+            lappend changed $name
+        }
+        sta::find_timing -full_update
+        set back 0
+        foreach name $changed {
+            set inst [report_instance $name]
+            set slack [instance_slack $inst]
+            if {$slack ne "inf" && $slack < $margin} {
+                set master [[$inst getMaster] getName]
+                $inst swapMaster [$db findMaster [flavour_step $master faster]]
+                incr back
+            }
+        }
+        lassign [leakage_figures] setup tns hold slew
+        puts $report [format "  hold round %d: %d paths under %.0f ps, %d cells one flavour slower, %d back for setup; setup WNS %.1f ps, hold WNS %.1f ps" \
+            $round $paths $target [llength $changed] $back $setup $hold]
+        if {[llength $changed] == $back} {
+            break
+        }
+    }
+}
+
 proc tune_final_flavours {margin hold_margin report} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -164,48 +218,7 @@ proc tune_final_flavours {margin hold_margin report} {
     }
 
     # Hold, slower flavours where setup keeps its margin
-    for {set round 0} {$round < 4} {incr round} {
-        lassign [leakage_figures] setup tns hold slew
-        if {$hold >= 0.0} {
-            break
-        }
-        lassign [path_cells min 0.0 $clock_cells $scratch] paths names
-        set changed {}
-        foreach name $names {
-            set inst [report_instance $name]
-            set slack [instance_slack $inst]
-            if {$slack ne "inf" && $slack < 2 * $margin} {
-                continue
-            }
-            set master [[$inst getMaster] getName]
-            set slower [flavour_step $master slower]
-            if {$slower eq ""} {
-                continue
-            }
-            if {![dict exists $swapped $name]} {
-                dict set swapped $name [list $inst $master]
-            }
-            $inst swapMaster [$db findMaster $slower]
-            lappend changed $name
-        }
-        sta::find_timing -full_update
-        set back 0
-        foreach name $changed {
-            set inst [report_instance $name]
-            set slack [instance_slack $inst]
-            if {$slack ne "inf" && $slack < $margin} {
-                set master [[$inst getMaster] getName]
-                $inst swapMaster [$db findMaster [flavour_step $master faster]]
-                incr back
-            }
-        }
-        lassign [leakage_figures] setup tns hold slew
-        puts $report [format "  hold round %d: %d paths under 0 ps, %d cells one flavour slower, %d back for setup; setup WNS %.1f ps, hold WNS %.1f ps" \
-            $round $paths [llength $changed] $back $setup $hold]
-        if {[llength $changed] == $back} {
-            break
-        }
-    }
+    slower_for_hold $margin 0.0 $clock_cells $scratch swapped $report
 
     set changed 0
     dict for {name entry} $swapped {

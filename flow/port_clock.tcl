@@ -333,6 +333,71 @@ proc delay_early_leaves {block high low cell report} {
     return $delayed
 }
 
+# Clock gates whose registers' mean stands later than HIGH after the mean
+# of clk take their clock from higher up their chain of buffers, by that
+# mean, as far as their earliest register may go without passing LOW
+# before the mean (advance_clock_input stops within 10 ps past the shift
+# asked). The deepest gates go first, so that a gate later than its
+# siblings moves alone; a gate above them then moves all of them. Gates
+# with port registers below them stay: those leaves are trimmed alone
+# above, within the port bounds, and an earlier gate clock takes setup
+# from a port-fed enable (pass-12's setup miss, fft_valid to an FFT input
+# entry gate's enable). On the
+# first detour pass's database of pass-12's routed layout the FFT
+# input's tone registers stood +28.7 to +52.3 ps at SS behind two delay
+# cells in front of their cloned gate, and the entry registers that
+# feed them +4.2 to +50.8 ps: with the fast corner's derating, 78 ps of
+# skew from entry to tone there and 29.7 ps of hold miss, which hold
+# repair met with some 750 buffers. The tree stage balances the gates the
+# same way on placement estimates (balance_clock_gates).
+# Returns the number of gates advanced.
+proc advance_late_gates {block high low report} {
+    lassign [clock_mean_late clk] mean names
+    set ports {}
+    foreach name [port_registers $block] {
+        dict set ports $name 1
+    }
+    set advanced 0
+    foreach inst [lreverse [clock_gates_by_depth $block]] {
+        set below [registers_below $inst]
+        set offsets {}
+        set port 0
+        foreach iterm $below {
+            if {[dict exists $ports [[$iterm getInst] getName]]} {
+                set port 1
+                break
+            }
+            if {![dict exists $names [string map {\\ {}} [$iterm getName]]]} {
+                continue
+            }
+            set arrival [pin_arrival $iterm]
+            if {$arrival ne "" && $arrival ne "INF"} {
+                lappend offsets [expr {$arrival - $mean}]
+            }
+        }
+        if {$port || ![llength $offsets]} {
+            continue
+        }
+        set average [expr {[::tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        set earliest [tcl::mathfunc::min {*}$offsets]
+        if {$average <= $high} {
+            continue
+        }
+        set shift [expr {min($average, $earliest + $low - 10.0)}]
+        if {$shift <= 5.0} {
+            continue
+        }
+        set moved [advance_clock_input $block $inst $shift]
+        puts $report [format "Gate %s: %d registers %+.1f to %+.1f ps (mean %+.1f), advanced %.1f ps of %.1f asked" \
+            [$inst getName] [llength $offsets] $earliest [tcl::mathfunc::max {*}$offsets] $average $moved $shift]
+        if {$moved > 0.0} {
+            incr advanced
+        }
+    }
+    puts $report "Late clock gates advanced: $advanced"
+    return $advanced
+}
+
 # ------------------------------------------------------------------
 # Clock pin slew on the routed parasitics
 # ------------------------------------------------------------------
