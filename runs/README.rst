@@ -800,3 +800,12 @@ macros.
      - not run
      - not measured
      - pass-13.rst
+   * - pass-14
+     - Detour stage with late clock gates advanced and hold by flavour first (commit 4c5892f), on the routed database of the run from synthesis at ce87f9d at 8 threads: the first pass stood (port registers -27.4/+56.1 ps, clock pin slew 55.0 ps, router 0); the second pass (279 cells, 774 nets, 157 hold buffers) was refused: router 40 violations in the FFT input after 24 iterations and one round again, hold -19.8 ps at FF, port registers +74.0 ps; no final stage, no sign-off
+     - -51.9 (second pass, extracted, refused)
+     - -663.1 (second pass, extracted, refused)
+     - -19.8 (second pass, extracted, refused)
+     - 0
+     - not run
+     - not measured
+     - pass-14.rst

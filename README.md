@@ -55,7 +55,12 @@ registers from +181.9 ps to within -28.1/+50.8 ps of the mean of `clk` and
 the register clock pin slew from 77.2 to 54.9 ps at SS in its first pass,
 routed clean; its second pass's route of 1,835 nets (870 new or changed
 cells, most of them hold buffers) had not converged when this was written,
-so pass-12's figures below still stand.
+so pass-12's figures below still stand. Since commit 4c5892f the stage
+also advances late clock gates without port registers and meets hold by
+flavour before its hold repair; on the routed database of a run from
+synthesis (runs/pass-14.rst) its second pass needed 157 hold buffers
+instead of 755, and its route still left 40 router violations in the FFT
+input, so its guard refused it and nothing was signed off.
 
 ## RTL freeze
 
