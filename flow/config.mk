@@ -158,8 +158,13 @@ export ECO_PORT_CLOCK_LOW_PS  ?= 30
 # drove 30 leaves, and one leaf of that gate 76 ps before it.
 export ECO_PORT_CLOCK_SPLIT   ?= 6
 # In the second pass, on extracted wires, every leaf of clk later than
-# ECO_PORT_CLOCK_HIGH_PS loses delay cells as well (1: on)
-export ECO_CLOCK_TRIM_ALL     ?= 1
+# ECO_PORT_CLOCK_HIGH_PS loses delay cells as well (1: on). Off: on the
+# same first-pass database (pass-13) the hold repair after it put 755
+# buffers on 289 endpoints against 732 on 236 without it, since the tone
+# registers' leaves have no delay cells to lose, and pass-14's second
+# pass took 98 delay cells off other leaves for it, each a clock net
+# routed again
+export ECO_CLOCK_TRIM_ALL     ?= 0
 # In both passes, ahead of the leaves, each clock gate without port
 # registers below it whose registers' mean stands later than
 # ECO_PORT_CLOCK_HIGH_PS takes its clock from higher up its chain of
@@ -190,6 +195,12 @@ export ECO_DETOUR_HOLD_FLAVOURS ?= 1
 # Routes again, each of the signal nets at the markers that the detour
 # route left (0: none)
 export ECO_DETOUR_REROUTES  ?= 1
+# Sites kept free on each side of every new or changed cell when the
+# stage places them (0: none). Pass-14's second pass put up to 31 new
+# cells in one 10 by 10 um square of the FFT input's band below the
+# notch, abutting, and its route left 40 violations there (shorts,
+# spacing and end-of-line rules at the cells' pins)
+export ECO_DETOUR_PAD_SITES ?= 1
 # Hold is lost from the repair's own figure to the extraction of the
 # ECO's new route: about 10 ps in release 1.0 (-3.3 ps after a 5 ps
 # margin) and 22 ps in pass-5 (-7.1 ps after 15 ps). A margin of 25 ps

@@ -551,7 +551,21 @@ proc route_detour_changes {block snapshot markers report tag route_drc} {
                 lappend held $inst
             }
         }
+        # Free sites beside each new or changed cell (ECO_DETOUR_PAD_SITES),
+        # for this placement only: the padding is the placer's, held in
+        # this session and not in the database
+        set pad $::env(ECO_DETOUR_PAD_SITES)
+        if {$pad > 0} {
+            foreach inst $new {
+                dpl::set_padding_inst $inst $pad $pad
+            }
+        }
         detailed_placement
+        if {$pad > 0} {
+            foreach inst $new {
+                dpl::set_padding_inst $inst 0 0
+            }
+        }
         foreach inst $held {
             $inst setPlacementStatus PLACED
         }

@@ -139,7 +139,13 @@ proc trim_port_leaves {block high low report {scope port}} {
                 break
             }
             set in_net [[$above findITerm A] getNet]
-            set step [expr {[pin_arrival [$above findITerm Y]] - [driver_arrival $in_net]}]
+            # The cell's own step, from its input pin: the leaf takes the
+            # cell's place on the input net and keeps that net's wire delay
+            # to it. Counted from the net's driver, the first cell of a
+            # chain on a long shared net carried that wire in its step;
+            # pass-14's first pass trimmed the port leaves to +20 ps so,
+            # and routed they stood up to +56.1 ps (second pass: +74.0 ps)
+            set step [expr {[pin_arrival [$above findITerm Y]] - [pin_arrival [$above findITerm A]]}]
             if {$earliest - $gone - $step < -$low} {
                 break
             }
