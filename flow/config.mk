@@ -180,6 +180,12 @@ export ECO_GATE_ADVANCE       ?= 1
 # flow at SS, 70.9 ps in the sign-off at TT)
 export ECO_CLOCK_PIN_SLEW_PS  ?= 55
 export ECO_CLOCK_PIN_GROUP    ?= 10
+# First in each pass, each clock net whose slew at any load, buffers and
+# delay cells too, is over this (ps, slow corner; 0: off) hands its loads
+# to copies of its driver, at most ECO_PORT_CLOCK_SPLIT a copy. Pass-15's
+# routed database had 30 FFT input entry leaves on one BUFx12f net at
+# 321 ps of slew and 106 ps of wire delay
+export ECO_CLOCK_NET_SLEW_PS  ?= 150
 # Then hold buffers on paths that miss setup go where their hold slack
 # allows (flow/hold_trim.tcl, at ECO_HOLD_MARGIN_PS; 1: on)
 export ECO_DETOUR_HOLD_TRIM   ?= 1

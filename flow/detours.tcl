@@ -445,6 +445,13 @@ proc fix_detours {block ratio report drc_file {steps all}} {
     set snapshot [detour_snapshot $block]
     set high $::env(ECO_PORT_CLOCK_HIGH_PS)
     set low $::env(ECO_PORT_CLOCK_LOW_PS)
+    # Clock nets slow at any load are split first, so that the leaves
+    # below them are timed and trimmed behind the copies (flow/port_clock.tcl,
+    # ECO_CLOCK_NET_SLEW_PS)
+    if {$::env(ECO_CLOCK_NET_SLEW_PS) > 0} {
+        set split [split_slow_clock_pins $block $::env(ECO_CLOCK_NET_SLEW_PS) $::env(ECO_PORT_CLOCK_SPLIT) $report all]
+        puts "Detours: $split slow clock nets split"
+    }
     # Port register leaves later than the bound lose delay cells
     # (flow/port_clock.tcl)
     if {$high > 0} {

@@ -418,8 +418,20 @@ proc advance_late_gates {block high low report} {
 # place was tried first on pass-12's routed database: routed again, its
 # nets came out slower (62.6 to 84.7 ps at a BUFx8 made a BUFx12f).
 # Returns the number of nets split.
-proc split_slow_clock_pins {block limit size report} {
+#
+# With SCOPE "all", every input load of the net counts, buffers and the
+# project's delay cells too, and the copies are named clock_net_copy_*:
+# on the routed database of pass-15's run from synthesis the BUFx12f
+# clkbuf_0_clonenet_1_u_fft_input/_2134_ drove 30 FFT input entry leaves
+# and their delay cells with 106 ps of wire delay and 321 ps of slew at
+# their inputs. The first detour pass took the leaves' delay cells off on
+# extracted wires and the leaves, now on that net, stood up to 114.4 ps
+# after the mean of clk once routed; the port leaves are therefore timed
+# after such nets are split (ECO_CLOCK_NET_SLEW_PS).
+proc split_slow_clock_pins {block limit size report {scope registers}} {
     set span [expr {$::env(CTS_CLUSTER_DIAMETER) * [$block getDbUnitsPerMicron]}]
+    set prefix [expr {$scope eq "all" ? "clock_net_copy" : "clock_pin_copy"}]
+    set kind [expr {$scope eq "all" ? "clock load pin" : "register clock pin"}]
     set slow_nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
@@ -431,7 +443,8 @@ proc split_slow_clock_pins {block limit size report} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
-            } elseif {[is_register_clock $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+            } elseif {($scope eq "all" ? [$iterm isInputSignal] : [is_register_clock $iterm])
+                      && ![[[$iterm getInst] getMaster] isBlock]} {
                 lappend pins $iterm
                 set slew [get_property [get_pins [$iterm getName]] slew_max]
                 if {$slew ne "" && $slew > $worst} {
@@ -447,8 +460,8 @@ proc split_slow_clock_pins {block limit size report} {
     foreach entry $slow_nets {
         lassign $entry net driver pins worst
         if {![string match BUF* [[$driver getMaster] getName]] || [$driver findITerm A] eq "NULL"} {
-            puts $report [format "%s: worst register clock pin %.1f ps, driver %s (%s) left" \
-                [$net getName] $worst [$driver getName] [[$driver getMaster] getName]]
+            puts $report [format "%s: worst %s %.1f ps, driver %s (%s) left" \
+                [$net getName] $kind $worst [$driver getName] [[$driver getMaster] getName]]
             continue
         }
         set source [[$driver findITerm A] getNet]
@@ -467,12 +480,12 @@ proc split_slow_clock_pins {block limit size report} {
         set names {}
         foreach group $groups {
             set serial 0
-            while {[$block findInst clock_pin_copy_$serial] ne "NULL"
-                   || [$block findNet clock_pin_copy_net_$serial] ne "NULL"} {
+            while {[$block findInst ${prefix}_$serial] ne "NULL"
+                   || [$block findNet ${prefix}_net_$serial] ne "NULL"} {
                 incr serial
             }
-            set copy [odb::dbInst_create $block [$driver getMaster] clock_pin_copy_$serial]
-            set copy_net [odb::dbNet_create $block clock_pin_copy_net_$serial]
+            set copy [odb::dbInst_create $block [$driver getMaster] ${prefix}_$serial]
+            set copy_net [odb::dbNet_create $block ${prefix}_net_$serial]
             $copy_net setSigType CLOCK
             [$copy findITerm A] connect $source
             [$copy findITerm Y] connect $copy_net
@@ -489,12 +502,12 @@ proc split_slow_clock_pins {block limit size report} {
             $copy setPlacementStatus PLACED
             lappend names [$copy getName]
         }
-        puts $report [format "%s: worst register clock pin %.1f ps, %d register pins of %s (%s) on %s" \
-            [$net getName] $worst [llength $pins] [$driver getName] [[$driver getMaster] getName] [join $names {, }]]
+        puts $report [format "%s: worst %s %.1f ps, %d pins of %s (%s) on %s" \
+            [$net getName] $kind $worst [llength $pins] [$driver getName] [[$driver getMaster] getName] [join $names {, }]]
         remove_unloaded_buffers $block $net
         incr split
     }
-    puts $report "Clock nets split for register clock pin slew: $split"
+    puts $report "Clock nets split for $kind slew: $split"
     return $split
 }
 
