@@ -638,20 +638,25 @@ pass-3's sign-off (DR-25 and DR-26); each names its path.
        clock net with a register clock pin over 55 ps at SS handed to
        copies of its driver beside groups of at most 10 pins
        (ECO_CLOCK_PIN_SLEW_PS). The second makes the clock edits again on
-       the extracted wires, every late leaf of clk included
-       (ECO_CLOCK_TRIM_ALL), takes hold buffers off paths that miss setup
+       the extracted wires (every late leaf of clk as well only with
+       ECO_CLOCK_TRIM_ALL, off since eae9d4d), takes hold buffers off paths that miss setup
        until their delay covers the miss (flow/hold_trim.tcl), then repairs
        hold and buffers detoured nets, and is judged against the ECO's
        figures. Cells are found changed by master and place: a delay cell
        can take the name of one the trim removed. A route's leftover
        markers have their nets routed once more (ECO_DETOUR_REROUTES).
        Upsizing slow clock drivers in place was tried first and came out
-       slower once routed (62.6 to 84.7 ps)
+       slower once routed (62.6 to 84.7 ps). In each pass, clock nets over
+       150 ps of slew at any load are split first (ECO_CLOCK_NET_SLEW_PS),
+       and new cells are placed with a free site on each side
+       (ECO_DETOUR_PAD_SITES)
      - Pass-13's first pass on pass-12's routed database: port registers
        -76.1/+181.9 to -28.1/+50.8 ps of the mean, clock pin slew 77.2 to
        54.9 ps at SS, router 0 (runs/pass-13.rst, section 2). Open: the
        second pass's route did not converge in the session, and no layout
-       with the stage has been signed off
+       with the stage has been signed off. Pass-15's first pass with the
+       slow net split: -28.2/+90.3 ps, clock pin slew 54.9 ps, router 0;
+       its second pass was stopped in its route (runs/pass-15.rst)
    * - DR-56
      - With the ECO's three repairs off, its test for a failing design was
        always false, so the stage kept the routed database at once and

@@ -809,3 +809,12 @@ macros.
      - not run
      - not measured
      - pass-14.rst
+   * - pass-15
+     - Run from synthesis at e0b865f on a new machine at 8 threads (router 0, setup -94.0 ps at SS), then two detour tries: eae9d4d (trim step from the delay cell's input, free sites around new cells) put the entry leaves on a slow BUFx12f net, first pass port registers +114.4 ps; bd02a1f (slow clock nets split first) first pass -28.2/+90.3 ps, clock pin slew 54.9 ps, router 0; both second passes stopped in their routes (2,480 and 2,563 violations); no final stage, no sign-off
+     - -164.9 (first pass, extracted)
+     - -12,127.2 (first pass, extracted)
+     - -18.6 (first pass, extracted)
+     - 0
+     - not run
+     - not measured
+     - pass-15.rst

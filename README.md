@@ -47,20 +47,18 @@ The flow's results depend on the thread count; `make` runs at 8 threads
 (pass-13's check, runs/pass-13.rst) gave pass-12's reports up to the global
 route, and its detailed route differed (setup -87.9 against -83.6 ps at SS).
 
-Since commit 7ebee7b the detour stage runs in two passes (DR-55, DR-56):
-the clock edits first, routed and extracted on their own, then hold, the
-enable copies and slew. **No layout has been signed off with it yet.** Its
-trial on pass-12's routed database (runs/pass-13.rst) took the port
-registers from +181.9 ps to within -28.1/+50.8 ps of the mean of `clk` and
-the register clock pin slew from 77.2 to 54.9 ps at SS in its first pass,
-routed clean; its second pass's route of 1,835 nets (870 new or changed
-cells, most of them hold buffers) had not converged when this was written,
-so pass-12's figures below still stand. Since commit 4c5892f the stage
-also advances late clock gates without port registers and meets hold by
-flavour before its hold repair; on the routed database of a run from
-synthesis (runs/pass-14.rst) its second pass needed 157 hold buffers
-instead of 755, and its route still left 40 router violations in the FFT
-input, so its guard refused it and nothing was signed off.
+The detour stage runs in two passes (DR-55, DR-56). The first makes the
+clock edits alone on the routed database and routes and extracts them:
+clock nets over 150 ps of slew at any load split, late clock gates
+without port registers advanced, port leaves trimmed or delayed towards
+the mean of `clk`, and the drivers of late leaves and of slow register
+clock pins split. The second makes the clock edits again on those wires,
+then takes hold buffers off paths that miss setup, copies far port-fed
+gate enables beside their gates, moves hold paths to slower flavours,
+repairs hold and buffers detoured nets; its new cells are placed with a
+free site on each side. **No layout with this stage has been through the
+final stage or the sign-off**, so pass-12's figures stand; the latest
+trial, and where it stopped, is runs/pass-15.rst.
 
 ## RTL freeze
 
@@ -160,7 +158,7 @@ Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 and
 | `make synth` | Synthesized netlist and cells per unit |
 | `make floorplan`, `make place`, `make dplace` | Floorplan with power grid and pins, global placement with scan, detailed placement |
 | `make cts`, `make grt`, `make route`, `make eco` | Clock trees and repair; the trees balanced again on a first global route (`flow/grt_refine.tcl`), then global route and repair with decap and fill; detailed route; ECO on the routed database (hold buffers taken off paths that miss setup, `flow/hold_trim.tcl`; then slew, setup and hold repair and a new route), kept only if no worse; the repairs are off by default (`ECO_REPAIR_SETUP`, `ECO_REPAIR_HOLD`, `ECO_REPAIR_DESIGN`), and with nothing to repair the stage keeps the routed database |
-| `make detour` | On the routed database, in two passes (`flow/detour.tcl`, `flow/detours.tcl`, `flow/port_clock.tcl`). First the clock alone, routed and extracted: delay cells taken out in front of port register leaves more than 20 ps after the mean of `clk`, port leaves more than 30 ps early delayed, buffers that still drive late leaves split into copies beside their leaves, and clock nets with a register clock pin over 55 ps at SS handed to copies of their driver. Then, on the extracted wires, the clock edits again for every leaf of `clk`, hold buffers taken off paths that miss setup (`flow/hold_trim.tcl`), enable logic copied beside far port-fed gates (`flow/enables.tcl`), hold repair at a 3 ps margin, and buffers halfway along the routed path of nets over the slew limit that the route took far around their pin box. Only the nets they change are routed again; each pass is kept only if no worse, judged against the ECO's figures, and every net keeps one driver |
+| `make detour` | On the routed database, in two passes (`flow/detour.tcl`, `flow/detours.tcl`, `flow/port_clock.tcl`). First the clock alone, routed and extracted: late clock gates without port registers moved up their buffer chains, delay cells taken out in front of port register leaves more than 20 ps after the mean of `clk`, port leaves more than 30 ps early delayed, buffers that still drive late leaves split into copies beside their leaves, and clock nets with a register clock pin over 55 ps at SS handed to copies of their driver. Clock nets over 150 ps of slew at any load are split before the other clock edits in each pass. Then, on the extracted wires, the clock edits again, hold buffers taken off paths that miss setup (`flow/hold_trim.tcl`), enable logic copied beside far port-fed gates (`flow/enables.tcl`), cells on hold paths one flavour slower, hold repair at a 3 ps margin, and buffers halfway along the routed path of nets over the slew limit that the route took far around their pin box. New and changed cells are placed with a free site on each side, and only the nets they change are routed again; each pass is kept only if no worse, judged against the ECO's figures, and every net keeps one driver |
 | `make final`, `make gds`, `make views` | Final database (SLVT cells with setup slack to LVT, then the last setup and hold misses by threshold flavour on the extracted wires, then LVT cells with slack to RVT and the flavour step again, `flow/leakage.tcl` and `flow/final_timing.tcl`), DEF and netlist; GDS; abstract LEF with the chain listing, Liberty for each corner (one session a corner), netlist, SPEF and the SDC of each mode as read by the sign-off |
 | `make views-check`, `make views-check-self-test` | Reads each view back (LEF and netlist in OpenROAD, Liberty in OpenSTA with the port constraints, GDS in KLayout); the self-test damages the LEF and a Liberty and must fail |
 | `make unit-image` | Picture of the units' cells, the SRAMs with their pin edges, the notch and the pins (`IMAGE_DB` picks the stage) |
